@@ -172,57 +172,57 @@ all are in the ``clk`` domain. The four partitions run in lock step, so a
 bus that the top routes between them keeps a fixed latency.
 ``H = NUM_HARMONICS``.
 
-=============== === ======= ==================================================
-Port            Dir Width   Use
-=============== === ======= ==================================================
-``clk``         in  1       Core clock
-``rst_n``       in  1       Core reset, synchronized in the top
-``cfg_quad``    in  2       Quadrant number, tied at the top
-``wr_valid``    in  1       Write one bank word
-``wr_odd``      in  1       The word holds odd x
-``wr_row``      in  7       ``y mod 128``
-``wr_col``      in  3       ``(x mod 128) / 16``
-``wr_data``     in  64      Eight pixels in increasing x
-``seq_start``   in  1       Pass starts; one-cycle pulse
-``seq_subtract`` in 1       The pass is a subtraction pass
-``seq_ring``    in  7       Ring of the pass
-``seq_slot``    in  1       Coefficient slot, the ring's parity
-``seq_harmonic`` in 8H      Harmonic number of place j at ``[8j +: 8]``
-``ref_entry``   in  32      Reference entry of the ring, held for the pass
-``prj_valid``   out 1       Projection sums of the pass just ended
-``prj_sum``     out 36H     Place j: cosine ``[36j +: 18]``, sine
-                            ``[36j + 18 +: 18]``
-``cof_valid``   in  1       Coefficients for a slot
-``cof_slot``    in  1       Slot written
-``cof_data``    in  28H     Place j: cosine ``[28j +: 14]``, sine
-                            ``[28j + 14 +: 14]``
-``edg_out_valid`` out 1     Edge sample out
-``edg_out_tail`` out 1      0: head sample for the start neighbour, 1: tail
-                            sample for the end neighbour
-``edg_out_data`` out 8      Interpolated sample
-``edg_in_valid`` in 1       Edge sample in
-``edg_in_tail`` in  1       0: head from the start neighbour, 1: tail from
-                            the end neighbour
-``edg_in_data`` in  8       Interpolated sample
-``run_valid``   out 1       Run record valid
-``run_ready``   in  1       Run record taken
-``run_end``     out 1       End-of-ring record
-``run_sat``     out 1       With ``run_end``: the ring saturated
-``run_start``   out 9       Global start angle
-``run_length``  out 8       Run length, 1 to 128
-``bist_en``     in  1       Drives ``A_BIST_EN`` of the banks
-``bist_men``    in  1       BIST memory enable
-``bist_wen``    in  1       BIST write
-``bist_ren``    in  1       BIST read
-``bist_addr``   in  9       BIST address
-``bist_pattern`` in 2       Bit 0: complement; bit 1: checkerboard
-``bist_check``  in  1       Compare the data of this read
-``bist_clear``  in  1       Clear the fail bits
-``bist_fail``   out 4       Sticky fail bit per bank
-``scan_en``     in  1       Scan shift enable and clock-gate test enable
-``scan_in``     in  8       Scan segment inputs
-``scan_out``    out 8       Scan segment outputs, tied low in RTL
-=============== === ======= ==================================================
+================== ==== ======= ==================================================
+Port               Dir  Width   Use
+================== ==== ======= ==================================================
+``clk``            in   1       Core clock
+``rst_n``          in   1       Core reset, synchronized in the top
+``cfg_quad``       in   2       Quadrant number, tied at the top
+``wr_valid``       in   1       Write one bank word
+``wr_odd``         in   1       The word holds odd x
+``wr_row``         in   7       ``y mod 128``
+``wr_col``         in   3       ``(x mod 128) / 16``
+``wr_data``        in   64      Eight pixels in increasing x
+``seq_start``      in   1       Pass starts; one-cycle pulse
+``seq_subtract``   in   1       The pass is a subtraction pass
+``seq_ring``       in   7       Ring of the pass
+``seq_slot``       in   1       Coefficient slot, the ring's parity
+``seq_harmonic``   in   8H      Harmonic number of place j at ``[8j +: 8]``
+``ref_entry``      in   32      Reference entry of the ring, held for the pass
+``prj_valid``      out  1       Projection sums of the pass just ended
+``prj_sum``        out  36H     Place j: cosine ``[36j +: 18]``, sine
+                                ``[36j + 18 +: 18]``
+``cof_valid``      in   1       Coefficients for a slot
+``cof_slot``       in   1       Slot written
+``cof_data``       in   28H     Place j: cosine ``[28j +: 14]``, sine
+                                ``[28j + 14 +: 14]``
+``edg_out_valid``  out  1       Edge sample out
+``edg_out_tail``   out  1       0: head sample for the start neighbour, 1: tail
+                                sample for the end neighbour
+``edg_out_data``   out  8       Interpolated sample
+``edg_in_valid``   in   1       Edge sample in
+``edg_in_tail``    in   1       0: head from the start neighbour, 1: tail from
+                                the end neighbour
+``edg_in_data``    in   8       Interpolated sample
+``run_valid``      out  1       Run record valid
+``run_ready``      in   1       Run record taken
+``run_end``        out  1       End-of-ring record
+``run_sat``        out  1       With ``run_end``: the ring saturated
+``run_start``      out  9       Global start angle
+``run_length``     out  8       Run length, 1 to 128
+``bist_en``        in   1       Drives ``A_BIST_EN`` of the banks
+``bist_men``       in   1       BIST memory enable
+``bist_wen``       in   1       BIST write
+``bist_ren``       in   1       BIST read
+``bist_addr``      in   9       BIST address
+``bist_pattern``   in   2       Bit 0: complement; bit 1: checkerboard
+``bist_check``     in   1       Compare the data of this read
+``bist_clear``     in   1       Clear the fail bits
+``bist_fail``      out  4       Sticky fail bit per bank
+``scan_en``        in   1       Scan shift enable and clock-gate test enable
+``scan_in``        in   8       Scan segment inputs
+``scan_out``       out  8       Scan segment outputs, tied low in RTL
+================== ==== ======= ==================================================
 
 Partition timing
 ~~~~~~~~~~~~~~~~

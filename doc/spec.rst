@@ -136,14 +136,14 @@ consumes 142 samples in this order: the start neighbour's head, its own 128
 samples from local 0 to 127, and the end neighbour's tail. The 15-sample
 window advances one sample per cycle and its update is a one-cycle loop.
 
-=========== ============== ============
+=========== =============== =============
 Quadrant    Start neighbour End neighbour
-=========== ============== ============
+=========== =============== =============
 q0          q3              q1
 q1          q2              q0
 q2          q1              q3
 q3          q0              q2
-=========== ============== ============
+=========== =============== =============
 
 Knurl notch
 -----------
