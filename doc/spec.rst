@@ -213,9 +213,12 @@ Precision
 The partition's rounding to 18 bits adds at most 4 x 0.5 x 2^9 to A, which is
 1/32 of a coefficient step, or 1/512 of a grey level per harmonic. The
 coefficient step of 1/16 grey level and the 11-bit table leave the residual of
-a pure harmonic ring within 1/8 grey level of zero for H = 5. Each bit that
-the projection sums and coefficients carry beyond this crosses the spine four
-times, so the widths are held at 18 and 14.
+a pure knurl within 1/8 grey level of an exact fit when one place is used.
+With five places the errors add, and a few samples reach about 3/16 of a grey
+level, still far below one grey level of the limits. Each bit that the
+projection sums and coefficients carry beyond this crosses the spine four
+times, so the widths are held at 18 and 14. The precision analysis gives the
+bounds and the measured figures.
 
 Comparator and runs
 -------------------
@@ -245,11 +248,15 @@ quadrants join when the second starts where the first ends. A run that ends
 at 511 joins one that starts at 0, and a ring that is defective all round
 gives one run with start 0 and length 512.
 
-A joined run is reported when its total length is at least ``min_run``. Run
-words come in increasing start angle, except that a run that starts at 0
-comes last, after the wrap join has been decided. After the ring's run words
-come its saturation words, one for each saturated quadrant in quadrant
-order.
+A joined run is reported when its total length is at least ``min_run``, and
+so is every other run, so ``min_run`` of 0 or 1 reports all. A run dropped by
+a partition's saturation takes no part in a join. Run words come in
+increasing start angle, except that a run that starts at 0 comes last, after
+the wrap join has been decided. A wrap-joined run takes the start of its part
+that ends at 511. After the ring's run words come its saturation words, one
+for each saturated quadrant in quadrant order. The end word counts a ring as
+saturated when any of its quadrants is, and its run count leaves out
+saturation words.
 
 Result words
 ~~~~~~~~~~~~
