@@ -71,12 +71,16 @@ APB
 
 Transfers follow AMBA APB with wait states. An access takes one setup cycle
 and then waits with ``apb_ready`` low until the core has answered across the
-clock crossing, at least five ``apb_clk`` cycles. Only 32-bit accesses are
-supported, and ``apb_addr[1:0]`` is ignored.
+clock crossing. A register access takes 6 or 7 ``apb_clk`` cycles from setup
+to ``apb_ready``, and a store access may wait longer behind the engine's
+reads. Only 32-bit accesses are supported, and ``apb_addr[1:0]`` is ignored.
 
 ``apb_slverr`` is high with ``apb_ready`` when:
 
-* the core is in reset when the access starts, or enters reset during it;
+* the core is in reset when the access starts, or enters reset during it
+  (the core's reset reaches the APB side through a synchronizer, so an access
+  whose setup phase falls on the first or second ``apb_clk`` edge after the
+  core's reset ends still gets the error);
 * the address is not mapped (0x201C to 0x3FFF);
 * the access is to the store (0x0000 to 0x1FFF) while BIST runs.
 
@@ -141,6 +145,7 @@ APB write to an entry the running image uses    Takes effect before or
 APB clears image_done in the cycle an end word  image_done stays set
 enters the queue
 APB clears ref_invalid in the cycle BIST starts ref_invalid stays set
+or while BIST runs
 ``rst_n`` during an APB access                  ``apb_slverr``, nothing
                                                 written
 ``apb_rst_n`` during an access after its setup  The access completes in the
@@ -160,7 +165,9 @@ outside Shift-IR and Shift-DR. Data registers shift least significant bit
 first. Instructions are in the specification.
 
 A BIST start from Update-DR reaches the core through a request and
-acknowledge crossing. While BIST runs, further starts are ignored. The BIST
+acknowledge crossing. While a start is pending or BIST runs, further starts
+are ignored. The running bit reads 1 from the moment a start is accepted,
+also while BIST waits for the engine to become idle. The BIST
 data register captures the status as synchronized into ``tap_tck``: the fail
 bits are stable whenever done is read as 1.
 
