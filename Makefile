@@ -1,0 +1,130 @@
+# Rosario-BIE build
+
+BUILD ?= build
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include tools/tools.mk
+
+.PHONY: all check-tools synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
+        check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE
+
+all: place-top
+
+# Sources, each folder's packages first
+rtl_of = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+QUAD_RTL := $(call rtl_of,rtl/common) $(call rtl_of,rtl/quad)
+TOP_RTL := $(QUAD_RTL) $(call rtl_of,rtl/top)
+
+# Stage stamps
+# A stage reruns when the sha256 of its inputs differs from the one in its stamp, whatever the files' dates.
+inputs_sum = cat $(1) | sha256sum | cut -d' ' -f1
+unchanged = test -s $(3) && test "$$($(call inputs_sum,$(2)))" = "$$(cat $(1) 2>/dev/null)" && echo "$(notdir $(3)): inputs unchanged"
+stamp = $(call inputs_sum,$(2)) > $(1)
+
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl
+
+# Partition synthesis
+QUAD_SYNTH := $(BUILD)/rosario_quad/synth
+QUAD_SYNTH_INPUTS := $(QUAD_RTL) constraints/rosario_quad.sdc $(SYNTH_INPUTS)
+
+synth-quad: $(QUAD_SYNTH)/stamp
+
+$(QUAD_SYNTH)/stamp: FORCE
+	@mkdir -p $(@D)
+	@$(call unchanged,$@,$(QUAD_SYNTH_INPUTS),$(@D)/rosario_quad.v) || { \
+	  echo "synth-quad: synthesizing rosario_quad, log in $(@D)/synth.log"; \
+	  $(SYNTH) $(SYNTH_SCRIPT) top=rosario_quad out=$(@D) sdc=constraints/rosario_quad.sdc threads=$(SYNTH_THREADS) \
+	    $(QUAD_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  cp constraints/rosario_quad.sdc $(@D)/rosario_quad.sdc; \
+	  tail -1 $(@D)/cells.txt; \
+	  $(call stamp,$@,$(QUAD_SYNTH_INPUTS)); }
+
+# Top synthesis, with the partition as a black box
+TOP_SYNTH := $(BUILD)/rosario_bie/synth
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/rosario_bie.sdc $(SYNTH_INPUTS)
+
+synth-top: $(TOP_SYNTH)/stamp
+
+$(TOP_SYNTH)/stamp: FORCE
+	@mkdir -p $(@D)
+	@$(call unchanged,$@,$(TOP_SYNTH_INPUTS),$(@D)/rosario_bie.v) || { \
+	  echo "synth-top: synthesizing rosario_bie, log in $(@D)/synth.log"; \
+	  $(SYNTH) $(SYNTH_SCRIPT) top=rosario_bie out=$(@D) sdc=constraints/rosario_bie.sdc blackbox=rosario_quad \
+	    threads=$(SYNTH_THREADS) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  cp constraints/rosario_bie.sdc $(@D)/rosario_bie.sdc; \
+	  tail -1 $(@D)/cells.txt; \
+	  $(call stamp,$@,$(TOP_SYNTH_INPUTS)); }
+
+# Physical flow
+FLOW_TARGETS := floorplan-quad place-quad views-quad floorplan-top place-top final-quad final-top
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+$(FLOW_TARGETS):
+	@echo "$@: flow/flow.mk is missing, so this stage can't run"; exit 1
+endif
+
+# Floorplan and scan targets on the placed levels
+check-floorplan: place-quad place-top
+	@test -f scripts/check_floorplan.tcl || { echo "check-floorplan: scripts/check_floorplan.tcl is missing"; exit 1; }
+	@for level in rosario_quad rosario_bie; do \
+	  echo "check-floorplan: $$level"; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD) $(PNR) scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# Installed tools
+check-tools:
+	@for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done; echo "check-tools: all found"
+
+# Testbench on the RTL
+bench:
+	@test -f tools/bench_sim.sh || { echo "bench: tools/bench_sim.sh is missing"; exit 1; }
+	bash tools/bench_sim.sh
+
+# Sign-off checks of the sources alone
+design-checks:
+	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/design/rosario_quad
+	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/design/rosario_bie
+
+# Constraints before routing, on the placed DEF where the flow exists, else on the netlist
+ifneq ($(wildcard flow/flow.mk),)
+early-quad: place-quad
+early-top: place-top
+else
+early-quad: synth-quad
+early-top: synth-top
+endif
+
+early: early-quad early-top
+
+early-quad early-top:
+	@level=$(if $(filter early-quad,$@),rosario_quad,rosario_bie); \
+	view=$(BUILD)/$$level/place.def; \
+	test -f $$view || view=$(BUILD)/$$level/synth/$$level.v; \
+	echo "$@: $$level on $$view"; \
+	$(SIGNOFF) run signoff/$$level.toml --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
+
+# Continuous integration
+CI_STEPS := design-checks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top early check-floorplan
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done; \
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Full sign-off, partition first
+signoff: final-quad final-top
+	$(SIGNOFF) run signoff/rosario_quad.toml -j $(SIGNOFF_CORES) -D build=$(BUILD)
+	$(SIGNOFF) run signoff/rosario_bie.toml -j $(SIGNOFF_CORES) -D build=$(BUILD)
+
+clean:
+	rm -rf $(BUILD)/rosario_quad $(BUILD)/rosario_bie $(BUILD)/signoff
+
+FORCE:

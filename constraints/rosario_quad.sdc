@@ -1,0 +1,58 @@
+# Quadrant partition constraints
+
+# Mode
+if {![info exists mode]} {
+  set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+}
+if {$mode ni {func shift capture bist}} {
+  error "unknown mode $mode"
+}
+if {![info exists port_drivers]} {
+  set port_drivers 1
+}
+
+# Core clock
+set clk_period 8.0
+if {$mode eq "shift"} {
+  set clk_period 40.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+if {$mode ne "shift"} {
+  # Hold scan_en low outside shift, so every scan flop takes its functional data and every clock gate its enable
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode in {shift capture}} {
+  # Hold the reset inactive in test modes, where the tester drives it through the top's reset bypass
+  set_case_analysis 1 [get_ports rst_n]
+}
+if {$mode eq "bist"} {
+  # Hold the BIST enable on, as the top holds it through the whole March test
+  set_case_analysis 1 [get_ports bist_en]
+}
+
+# Drivers and loads
+# The timing views are written with port_drivers set to 0, because a driving cell on the clock port would be counted into every arc.
+if {$port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# Every port is registered at the pin, so the partition takes half the period and leaves the other half to the top's wires.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 4.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

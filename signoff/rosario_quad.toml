@@ -1,0 +1,58 @@
+# Quadrant partition
+include = "signoff/rosario_quad.limits.toml"
+design = "designs/rosario_quad.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/rosario_quad/synth/rosario_quad.v"
+def = "$build/rosario_quad/final.def"
+gds = "$build/rosario_quad/final.gds"
+
+# Modes: the SDC reads the mode from its variable
+[[mode]]
+name = "func"
+sdc = ["constraints/rosario_quad.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rosario_quad.sdc"]
+vars = { mode = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rosario_quad.sdc"]
+vars = { mode = "capture" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rosario_quad.sdc"]
+vars = { mode = "bist" }
+
+# Port budgets, drivers and loads
+# Every partition input and output is registered at its pin, so half the period is enough inside the partition,
+# and the other half is left to the top, whose wires run from the spine's registers to the partition pins.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Pixel banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan, stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan segment ends in a lockup latch (sg13g2_dllrq_1) that covers the crossing to the next clock branch"
