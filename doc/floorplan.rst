@@ -1,0 +1,225 @@
+Rosario-BIE floorplan
+=====================
+
+The die holds four copies of the partition ``rosario_quad`` two by two about
+a vertical spine, which carries the top level's logic and its two reference
+banks. Every partition has its pins on the edge that faces the spine, and
+its pins cluster toward the die centre, where the combiner and the
+sequencer sit. The outlines below are derived from the first synthesis of
+both levels and checked after placement by the floorplan check.
+
+Partition outline
+-----------------
+
+The partition is sized so that its cells and banks fill 63% of the core once
+scan, the clock tree and timing repair have been added. The first synthesis
+gives the cell area, and the other terms are added to it:
+
+===================================================== ============
+Term                                                  Area (µm²)
+===================================================== ============
+Synthesized cells (24,583 cells, 3,433 registers)     370,517
+Scan flops, 14.5 µm² more per register                49,830
+Clock tree and repair, 15% of the above               63,052
+Four banks of 784.48 x 191.34 µm                      600,410
+Core at 63% utilization                               1,720,330
+===================================================== ============
+
+The core is 1,396.32 x 1,232.28 µm (2,909 sites by 326 rows), which gives
+63.0%. The height was chosen together with the top's spine so that the die
+comes out at 4:3. The die and the core coincide, so the pins lie on the
+core edge.
+
+Banks
+~~~~~
+
+In the partition's own frame (the SW copy, R0) the four banks form a column
+along the west edge, flush with the north edge. They are placed as two
+facing pairs. The lower bank of each pair is mirrored (MX), so the pins of
+both banks, all on their lower edge, face one pin channel of 60.48 µm. That
+channel holds the capture registers of both banks (128 scan flops), the
+byte selects and the BIST compare, about 20,000 µm² of cells, and leaves
+room for the read buses to run east. The pairs stand 11.34 µm apart, back
+to back. The column is 897.66 µm tall, so 334.62 µm of core remain below
+it, and the logic takes the 606.8 µm wide region east of the column.
+
+A keep-out of 5 µm surrounds every bank. Rows inside it are cut and a hard
+placement blockage covers it, so neither the placer nor legalization can
+put a cell there.
+
+Pins
+~~~~
+
+All 564 signal pins lie on the east edge on Metal3, two tracks (0.84 µm)
+apart, grouped by bus with a gap of 4.2 µm between groups. They start at
+the north end, in this order: ``prj_``, ``cof_``, ``edg_out_``, ``edg_in_``,
+``seq_``, ``clk``, ``rst_n``, ``ref_``, ``run_``, ``wr_``, ``bist_``,
+``cfg_`` and ``scan_``. The row spans 530.5 µm. Because every copy is
+turned so that the north end of its east edge lies at the die centre, the
+widest buses meet the combiner over the shortest wires.
+
+Grid
+~~~~
+
+Signals route on Metal2 to Metal5. The supply is built as follows:
+
+* Metal1 rails follow the rows.
+* TopMetal1 straps of 6 µm at a pitch of 50.4 µm run north to south and are
+  the partition's supply pins.
+* Over each bank, Metal5 straps of 2.8 µm at a pitch of 22.68 µm cross the
+  bank's upright Metal4 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and
+  join the TopMetal1 straps. The pitch puts at least one ``VDD`` strap over
+  the short ``VDD!`` pins, which cover only the lowest 38.8 µm of a bank.
+
+``VDD!`` and ``VDDARRAY!`` are both connected to ``VDD``.
+
+Top outline
+-----------
+
+The spine is sized so that the top's cells and the reference banks fill 62%
+of it:
+
+===================================================== ============
+Term                                                  Area (µm²)
+===================================================== ============
+Synthesized cells (13,824 cells, 4,769 registers)     320,924
+Scan flops                                            69,151
+Clock tree and repair, 15% of the above               58,511
+Two reference banks                                   300,205
+Spine at 62% utilization                              1,207,861
+===================================================== ============
+
+The sizes follow from the partition and a few fixed margins:
+
+================================ =========== ===============================
+Item                             Size (µm)   Reason
+================================ =========== ===============================
+Margin, east and west            20.16       Pins and trunk ends, on the
+                                             site grid
+Margin, north and south          18.90       Pins and taps, on the row grid
+Vertical channels                24.96       Trunks, at most 25 µm
+Horizontal channels              22.68       Pixel and result buses, at
+                                             most 25 µm
+Spine width                      485.76      62% of the spine
+Core height                      2,487.24    Two partitions and a channel
+Die                              3,368.64 x  4:3 within 0.1%, 8.51 mm²
+                                 2,525.04
+================================ =========== ===============================
+
+The partitions sit at the corners of the core, SW in R0, NW in MX, SE in MY
+and NE in R180. The channels and the margins hold no cells. The rows are
+trimmed back to the spine and the channels are covered by hard placement
+blockages.
+
+The two reference banks are turned (R90) and stand against the south and
+north ends of the spine on its west side, so their pins face east into the
+strip beside them. The south strip holds the APB registers, the TAP and the
+BIST controller next to their pins, and the sequencer, combiner, pixel
+writer and merger fill the band between the banks.
+
+Top pins
+~~~~~~~~
+
+===================================== ========= ===========================
+Ports                                 Edge      Place
+===================================== ========= ===========================
+``pix_*``                             west      Metal3, centred on the
+                                                mouth of the NW and SW
+                                                channel
+``res_*``                             east      Metal3, centred on the
+                                                mouth of the NE and SE
+                                                channel
+``clk``, ``rst_n``, ``scan_*``,       south     Metal4 at 0.96 µm, in the
+``tap_*``, ``apb_*``                            strip east of the south
+                                                bank, clock first
+===================================== ========= ===========================
+
+Top grid
+~~~~~~~~
+
+Signals route on Metal2 to TopMetal1, and the supply straps run on
+TopMetal2 (10 µm at 75.6 µm) from east to west across the whole die. They
+meet the partitions' TopMetal1 pins wherever they cross them. Because
+TopMetal2 runs east to west, north to south trunks on TopMetal1 carry the
+current from the taps:
+
+* In the spine, seven straps of 10 µm per rail (70 µm per rail), which also
+  land on the reference banks' Metal4 pins.
+* In each vertical channel, one strap of 7 µm per rail.
+
+Each trunk reaches the north and south edges of the die, where a tap (a
+block pin on TopMetal1) is made for each rail, so every rail has six taps.
+The channel straps are narrower than the 10 µm that the plan estimated,
+because the grid builder drops a strap that comes within about 3.5 µm of a
+partition's abstract or within 2 µm of its partner. The static drop has not
+been analysed yet, and that analysis decides whether the trunks are wide
+enough.
+
+Scan
+----
+
+Every flop outside the TAP is swapped for its scan twin after the
+floorplan. The chains are stitched after global placement, by location:
+
+* In the partition, the flops are cut into eight bands of equal count from
+  south to north. Each band is walked in an even number of stripes, so its
+  chain starts and ends at the east edge, and it ends in a lockup latch
+  (``sg13g2_dllrq_1``, ``RESET_B`` tied high) that drives ``scan_out``.
+* At the top, each chain runs from ``scan_in`` through SW, NW, NE and SE
+  and then through one segment of the spine. The segment takes the flops
+  on ``apb_clk`` and other clocks first, with a lockup latch at each clock
+  change. It ends on the ``clk`` flop closest to its ``scan_out`` pin,
+  which is moved beside that pin before legalization. A synchronizer's
+  first stage never ends a chain.
+
+Results at placement
+--------------------
+
+These figures come from the first placement of both levels at the slow
+corner, with ideal clocks, 5% OCV and 250 ps of uncertainty, in func mode.
+
+========================= ================ ================
+Figure                    ``rosario_quad`` ``rosario_bie``
+========================= ================ ================
+Placed cells              28,083           17,541
+Cell area (µm²)           445,501          417,094
+Utilization               60.8%            59.4% (spine)
+Setup WNS (ns)            -1.404           -0.204
+Setup TNS (ns)            -9.077           -6.643
+Hold WNS (ns)             -0.390           -0.619
+Scan flops per chain      429 to 430       2,300 to 2,305
+Chain spread              0.23%            0.22%
+========================= ================ ================
+
+The partition's failing paths all run from a lockup latch to ``scan_out``
+in func mode, where the output budget applies to the scan outputs too. At
+the top, the worst path starts at ``pix_valid``, whose wire crosses the
+1.4 mm horizontal channel before its first register, and the next ones run
+from the north reference bank into its capture registers. The top was placed
+against the placed partition's abstract and timing views, so its figures
+are estimates.
+
+Running the flow
+----------------
+
+===================== =====================================================
+Target                Result
+===================== =====================================================
+``floorplan-quad``    ``build/rosario_quad/floorplan.odb`` and ``.def``
+``place-quad``        ``build/rosario_quad/place.odb``, ``.def``, and
+                      ``scan_chains.txt``
+``views-quad``        ``build/rosario_quad/views/``, the LEF and a Liberty
+                      view per corner
+``floorplan-top``     ``build/rosario_bie/floorplan.odb`` and ``.def``
+``place-top``         ``build/rosario_bie/place.odb`` and ``.def``
+``picture-top``       ``build/rosario_bie/layout.png``
+``check-floorplan``   The floorplan check on both placed levels
+===================== =====================================================
+
+A stage runs again only when the sha256 of its inputs changes. Each stage
+prints its figures and keeps its log beside its database. The floorplan
+check prints every figure against its limit and exits with 1 on any miss
+or on a database that it can't read. It checks utilization within 3 points
+of the target, the bank keep-outs, the pin edges, the bank and partition
+orientations, the channel widths, the routing layers, the supply pins and
+taps, and the eight chains, whose lengths must lie within 1% of each other.

@@ -1,0 +1,89 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_lef $platform_dir/lef/$bank_master.lef
+set site CoreSite
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/${bank_master}_slow_1p08V_125C.lib] \
+  typ  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform_dir/lib/${bank_master}_typ_1p20V_25C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib]]
+
+# Build folders
+set build_dir build
+foreach name {BUILD_DIR BUILD} {
+  if {[info exists ::env($name)]} {
+    set build_dir $::env($name)
+    break
+  }
+}
+set quad_views $build_dir/rosario_quad/views
+
+# Cells the flow must not add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp}
+
+# Scan
+set scan_chains 8
+set scan_length_tolerance 0.01
+set scan_twins [dict create \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+# The TAP stays off the chains, so its instance path is excluded from the swap
+set scan_exclude {(^|[./])u_tap[./]}
+# A synchronizer's first stage must never end a chain
+set sync_first_stage {stage1}
+
+# Partition outline
+# Banks plus the measured cells, with scan and 15% growth, fill 63% of the core.
+set quad_width 1396.32
+set quad_height 1232.28
+set quad_utilization 63.0
+set quad_signal_layers {Metal2 Metal5}
+set quad_pin_layer Metal3
+set quad_pin_pitch 0.84
+set quad_group_gap 4.2
+set bank_keepout 5.0
+set bank_pin_channel 60.48
+set bank_pair_gap 11.34
+
+# Partition grid
+set quad_tm1_width 6.0
+set quad_tm1_pitch 50.4
+set quad_m5_width 2.8
+set quad_m5_pitch 22.68
+
+# Top outline
+# The margins land the core on the site and row grid.
+set die_margin_x 20.16
+set die_margin_y 18.90
+set top_channel_vertical 24.96
+set top_channel_horizontal 22.68
+set spine_width 485.76
+set top_utilization 62.0
+set top_aspect [expr {4.0 / 3.0}]
+set top_signal_layers {Metal2 TopMetal1}
+set top_pin_pitch_horizontal 0.84
+set top_pin_pitch_vertical 0.96
+set channel_limit 25.0
+set partition_orientations [dict create u_quad_sw R0 u_quad_nw MX u_quad_se MY u_quad_ne R180]
+
+# Top grid
+set top_tm2_width 10.0
+set top_tm2_pitch 75.6
+set spine_trunk_straps 7
+set spine_trunk_width 10.0
+set channel_trunk_width 7.0
+set trunk_spacing 4.0
+
+# Utilization tolerance at placement, in points
+set utilization_tolerance 3.0
+
+# Placement
+set place_density 0.70

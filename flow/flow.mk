@@ -1,0 +1,59 @@
+# Physical flow stages
+
+PNR ?= $(error PNR, the place-and-route command, is set in tools/tools.mk)
+BUILD ?= build
+
+QUAD := $(BUILD)/rosario_quad
+TOP := $(BUILD)/rosario_bie
+QUAD_NETLIST ?= $(QUAD)/synth/rosario_quad.v
+TOP_NETLIST ?= $(TOP)/synth/rosario_bie.v
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) /opt/signoff/sdc.tcl
+QUAD_VIEWS := $(QUAD)/views/rosario_quad.lef $(foreach corner,slow typ fast,$(QUAD)/views/rosario_quad_$(corner).lib)
+
+# Run a stage when the sha256 of its inputs differs from its stamp
+# Arguments: stamp, inputs, output, stage name, log, command.
+define flow_stage
+	@mkdir -p $(dir $(1))
+	@sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if test -s $(3) && test "$$sum" = "$$(cat $(1) 2>/dev/null)"; then \
+	  echo "$(4): inputs unchanged"; \
+	else \
+	  echo "$(4): running, log in $(5)"; \
+	  start=$$(date +%s); \
+	  ( $(6) ) > $(5) 2>&1 || { tail -20 $(5); echo "$(4): failed"; exit 1; }; \
+	  grep '^figure' $(5) || true; \
+	  echo "$(4): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$sum > $(1); \
+	fi
+endef
+
+# Partition
+floorplan-quad: synth-quad $(QUAD)/floorplan.stamp
+place-quad: floorplan-quad $(QUAD)/place.stamp
+views-quad: place-quad $(QUAD)/views.stamp
+
+$(QUAD)/floorplan.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD_NETLIST) constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/floorplan.tcl,$(QUAD)/floorplan.odb,floorplan-quad,$(QUAD)/floorplan.log,BUILD_DIR=$(BUILD) NETLIST=$(QUAD_NETLIST) $(PNR) flow/quad/floorplan.tcl)
+
+$(QUAD)/place.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/floorplan.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/place.tcl,$(QUAD)/place.odb,place-quad,$(QUAD)/place.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/place.tcl)
+
+# Write each corner's timing view in a session of its own
+$(QUAD)/views.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/place.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/views.tcl,$(QUAD)/views/rosario_quad.lef,views-quad,$(QUAD)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/quad/views.tcl || exit 1; done)
+
+# Top
+floorplan-top: synth-top views-quad $(TOP)/floorplan.stamp
+place-top: floorplan-top $(TOP)/place.stamp
+
+$(TOP)/floorplan.stamp: FORCE
+	$(call flow_stage,$@,$(TOP_NETLIST) $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/floorplan.tcl,$(TOP)/floorplan.odb,floorplan-top,$(TOP)/floorplan.log,BUILD_DIR=$(BUILD) NETLIST=$(TOP_NETLIST) $(PNR) flow/top/floorplan.tcl)
+
+$(TOP)/place.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/floorplan.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/place.tcl,$(TOP)/place.odb,place-top,$(TOP)/place.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/place.tcl)
+
+# Layout picture of the placed top
+picture-top: place-top
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -exit -no_init -no_splash -threads 4 flow/common/picture.tcl
+
+.PHONY: floorplan-quad place-quad views-quad floorplan-top place-top picture-top

@@ -1,0 +1,36 @@
+# Partition placement
+
+source flow/common/kit.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+set level rosario_quad
+set out $build_dir/$level
+
+# Read the floorplan
+read_kit $level slow
+read_db $out/floorplan.odb
+read_timing $level func
+set_dont_use $dont_use_cells
+
+# Place globally, timing-driven where the placer accepts it
+place_global $place_density
+
+# Stitch the chains by location
+stitch_partition $out/scan_chains.txt
+
+# Buffer the ports and repair slew and load
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report and save
+report_placement $level $out
+write_db $out/place.odb
+write_def $out/place.def
+puts "place: wrote $out/place.odb"

@@ -1,0 +1,22 @@
+# Partition views
+
+source flow/common/kit.tcl
+set level rosario_quad
+set out $build_dir/$level
+set corner $::env(CORNER)
+
+# Read the placed partition at one corner
+# The constraints are read without port drivers, because a driving cell on the clock port would be counted into every arc.
+read_kit $level $corner
+read_db $out/place.odb
+read_timing $level func 0
+estimate_parasitics -placement
+
+# Write the views
+file mkdir $quad_views
+write_timing_model -library_name ${level}_$corner -cell_name $level $quad_views/${level}_$corner.lib
+puts "views: wrote $quad_views/${level}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $quad_views/$level.lef
+  puts "views: wrote $quad_views/$level.lef"
+}
