@@ -236,7 +236,7 @@ Partition timing
 
 * A pass starts with a ``seq_start`` pulse, at least 142 cycles after the
   previous one. ``ref_entry`` must be stable from the pulse of a subtraction
-  pass to 200 cycles after it, and ``seq_harmonic`` from an image's first
+  pass to 60 cycles after it, and ``seq_harmonic`` from an image's first
   pass to its last.
 * Each pass, a partition sends seven head samples and then seven tail
   samples on ``edg_out``, each with a one-cycle ``edg_out_valid``. The top
@@ -246,10 +246,13 @@ Partition timing
 * ``prj_valid`` pulses once at the end of each projection pass, with the
   sums of all places. ``cof_valid`` may pulse in any cycle, and a slot is
   written at most once between two subtraction passes that use it.
-* ``run_valid`` and its record stay stable until ``run_ready``. After a
+* A run record is taken in a cycle where ``run_valid`` and ``run_ready`` are
+  both high at the pins. Because both are registered at the pins, the taken
+  record is still shown in the next cycle, so ``run_ready`` must be low in
+  that cycle and the top takes at most one record every two cycles. After a
   subtraction pass a partition sends at most K run records and one end
-  record, and must have sent them before the end of the next subtraction
-  pass.
+  record. Its run queue holds two rings, and the records of S(r) must all
+  have been taken by the end of S(r+1).
 * In the write port, ``wr_valid`` may be high in every cycle.
 * The BIST inputs are registered at the pins, and the banks see an
   operation two cycles after the top's controller issues it. The data of a

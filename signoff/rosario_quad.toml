@@ -41,6 +41,12 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Scan outputs idle outside shift, where the next segment's scan input is deselected, so they keep a token budget there.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.5]
+
 # Pixel banks
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
