@@ -54,13 +54,13 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set functional_outputs [remove_from_collection [all_outputs] [get_ports scan_out*]]
-set_output_delay {*}$outside -max 4.0 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+set_output_delay {*}$outside -max 4.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # Scan outputs
 # A segment ends in a lockup latch that opens at the falling edge, so scan_out gets the half period only in shift.
 # Outside shift its one reader, the next segment's scan input, is deselected by scan_en, and a token budget keeps the port constrained.
+# These lines replace the delays set on all outputs above.
 set scan_out_budget [expr {$mode eq "shift" ? 4.0 : 0.5}]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

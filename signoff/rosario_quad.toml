@@ -31,6 +31,12 @@ name = "bist"
 sdc = ["constraints/rosario_quad.sdc"]
 vars = { mode = "bist" }
 
+# Scan outputs idle outside shift, where the next segment's scan input is deselected, so they keep a token budget there.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.5]
+
 # Port budgets, drivers and loads
 # Every partition input and output is registered at its pin, so half the period is enough inside the partition,
 # and the other half is left to the top, whose wires run from the spine's registers to the partition pins.
@@ -40,12 +46,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
-
-# Scan outputs idle outside shift, where the next segment's scan input is deselected, so they keep a token budget there.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "capture", "bist"]
-output_ns = [0.0, 0.5]
 
 # Pixel banks
 [[macro]]

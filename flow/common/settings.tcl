@@ -65,7 +65,7 @@ set die_margin_x 20.16
 set die_margin_y 18.90
 set top_channel_vertical 24.96
 set top_channel_horizontal 22.68
-set spine_width 485.76
+set spine_width 465.60
 set top_utilization 62.0
 set top_aspect [expr {4.0 / 3.0}]
 set top_signal_layers {Metal2 TopMetal1}
