@@ -77,19 +77,21 @@ Top outline
 -----------
 
 The spine is sized so that the top's cells and the reference banks fill 62%
-of it:
+of it. The top's cells are taken as placed, after scan and placement repair,
+because the first estimate from synthesis alone left the spine at 57.8%:
 
 ===================================================== ============
 Term                                                  Area (µm²)
 ===================================================== ============
-Synthesized cells (13,824 cells, 4,769 registers)     320,924
-Scan flops                                            69,151
-Clock tree and repair, 15% of the above               58,511
+Placed cells (16,415 cells after scan and repair)     398,321
+Clock tree and hold repair, 5% of the above           19,916
 Two reference banks                                   300,205
-Spine at 62% utilization                              1,207,861
+Spine at 62% utilization                              1,158,500
 ===================================================== ============
 
-The sizes follow from the partition and a few fixed margins:
+With the spine as tall as the core, this gives a width of 465.8 µm, rounded
+to 465.60 µm on the site grid. The sizes follow from the partition and a
+few fixed margins:
 
 ================================ =========== ===============================
 Item                             Size (µm)   Reason
@@ -100,9 +102,9 @@ Margin, north and south          18.90       Pins and taps, on the row grid
 Vertical channels                24.96       Trunks, at most 25 µm
 Horizontal channels              22.68       Pixel and result buses, at
                                              most 25 µm
-Spine width                      485.76      62% of the spine
+Spine width                      465.60      62% of the spine
 Core height                      2,487.24    Two partitions and a channel
-Die                              3,368.64 x  4:3 within 0.1%, 8.51 mm²
+Die                              3,348.48 x  4:3 within 0.6%, 8.45 mm²
                                  2,525.04
 ================================ =========== ===============================
 
@@ -175,51 +177,5 @@ floorplan. The chains are stitched after global placement, by location:
 Results at placement
 --------------------
 
-These figures come from the first placement of both levels at the slow
-corner, with ideal clocks, 5% OCV and 250 ps of uncertainty, in func mode.
-
-========================= ================ ================
-Figure                    ``rosario_quad`` ``rosario_bie``
-========================= ================ ================
-Placed cells              28,083           17,541
-Cell area (µm²)           445,501          417,094
-Utilization               60.8%            59.4% (spine)
-Setup WNS (ns)            -1.404           -0.204
-Setup TNS (ns)            -9.077           -6.643
-Hold WNS (ns)             -0.390           -0.619
-Scan flops per chain      429 to 430       2,300 to 2,305
-Chain spread              0.23%            0.22%
-========================= ================ ================
-
-The partition's failing paths all run from a lockup latch to ``scan_out``
-in func mode, where the output budget applies to the scan outputs too. At
-the top, the worst path starts at ``pix_valid``, whose wire crosses the
-1.4 mm horizontal channel before its first register, and the next ones run
-from the north reference bank into its capture registers. The top was placed
-against the placed partition's abstract and timing views, so its figures
-are estimates.
-
-Running the flow
-----------------
-
-===================== =====================================================
-Target                Result
-===================== =====================================================
-``floorplan-quad``    ``build/rosario_quad/floorplan.odb`` and ``.def``
-``place-quad``        ``build/rosario_quad/place.odb``, ``.def``, and
-                      ``scan_chains.txt``
-``views-quad``        ``build/rosario_quad/views/``, the LEF and a Liberty
-                      view per corner
-``floorplan-top``     ``build/rosario_bie/floorplan.odb`` and ``.def``
-``place-top``         ``build/rosario_bie/place.odb`` and ``.def``
-``picture-top``       ``build/rosario_bie/layout.png``
-``check-floorplan``   The floorplan check on both placed levels
-===================== =====================================================
-
-A stage runs again only when the sha256 of its inputs changes. Each stage
-prints its figures and keeps its log beside its database. The floorplan
-check prints every figure against its limit and exits with 1 on any miss
-or on a database that it can't read. It checks utilization within 3 points
-of the target, the bank keep-outs, the pin edges, the bank and partition
-orientations, the channel widths, the routing layers, the supply pins and
-taps, and the eight chains, whose lengths must lie within 1% of each other.
+The placed figures of both levels, with the runs that made them, are kept
+in the runs record.
