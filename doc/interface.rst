@@ -84,8 +84,11 @@ reads. Only 32-bit accesses are supported, and ``apb_addr[1:0]`` is ignored.
 * the address is not mapped (0x201C to 0x3FFF);
 * the access is to the store (0x0000 to 0x1FFF) while BIST runs.
 
-An access that ends with an error writes nothing and reads zero. A write to
-a read-only field is ignored without error.
+An access that ends with an error reads zero, and writes nothing unless the
+core had already completed it before a core reset cut it. Unused register
+bits read as zero, and a write to a read-only field is ignored without
+error. An access that starts in the first ``apb_clk`` cycle after
+``apb_rst_n`` is released completes normally.
 
 ``apb_irq`` is high while ``STATUS.image_done`` and ``CONTROL.irq_enable``
 are both set. It is synchronized into ``apb_clk``.
@@ -146,8 +149,11 @@ APB clears image_done in the cycle an end word  image_done stays set
 enters the queue
 APB clears ref_invalid in the cycle BIST starts ref_invalid stays set
 or while BIST runs
-``rst_n`` during an APB access                  ``apb_slverr``, nothing
-                                                written
+``rst_n`` during an APB access                  ``apb_slverr``, or a normal
+                                                end where the core had
+                                                answered before the reset;
+                                                a write is done whole or
+                                                not at all
 ``apb_rst_n`` during an access after its setup  The access completes in the
 phase                                           core or not; never partly
 BIST start while an image loads or is inspected BIST waits until the engine

@@ -356,8 +356,10 @@ Reset          Min. length What a reset of this domain alone does
 ``rst_n``      8 ``clk``   Clears the engine, the queues, the registers and
                            BIST state, sets reference-invalid, drops
                            ``pix_ready`` and ``res_valid``. An APB access
-                           in flight or started during the reset ends with
-                           ``apb_slverr``. Bank contents are kept.
+                           started during the reset ends with
+                           ``apb_slverr``, and one in flight as well unless
+                           the core had answered it. Bank contents are
+                           kept.
 ``apb_rst_n``  4           Clears the APB handshake. An access cut after its
                ``apb_clk`` setup phase may still complete in the core or
                            not, never partly. No transfer starts until the
@@ -430,7 +432,8 @@ Instruction Code   DR length  Use
 IDCODE      0001   32         ``0x1B1E0001``
 BIST        0100   20         Capture: fail bits 17:0, running 18, done 19.
                               Update with bit 0 set starts BIST.
-SCAN_MODE   0101   1          Update sets test mode to the shifted bit.
+SCAN_MODE   0101   1          Capture reads test mode; Update sets it to
+                              the shifted bit.
 BYPASS      1111   1          All other codes select BYPASS too.
 =========== ====== ========== =============================================
 
