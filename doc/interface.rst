@@ -88,7 +88,9 @@ An access that ends with an error reads zero, and writes nothing unless the
 core had already completed it before a core reset cut it. Unused register
 bits read as zero, and a write to a read-only field is ignored without
 error. An access that starts in the first ``apb_clk`` cycle after
-``apb_rst_n`` is released completes normally.
+``apb_rst_n`` is released completes normally, unless the core's reset has
+ended within the two ``apb_clk`` edges before it, in which case the error
+rule for a core reset applies.
 
 ``apb_irq`` is high while ``STATUS.image_done`` and ``CONTROL.irq_enable``
 are both set. It is synchronized into ``apb_clk``.
