@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 
-.PHONY: all check-tools synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
+.PHONY: all check-tools check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE
 
 all: place-top
@@ -79,6 +79,10 @@ check-tools:
 	  command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done; echo "check-tools: all found"
 
+# Routing and final timing of both levels
+check-flow: final-quad final-top
+	@BUILD_DIR=$(BUILD) bash scripts/check_flow.sh
+
 # Testbench on the RTL
 bench:
 	@test -f tools/bench_sim.sh || { echo "bench: tools/bench_sim.sh is missing"; exit 1; }
@@ -110,7 +114,8 @@ early-quad early-top:
 	$(SIGNOFF) run signoff/$$level.toml --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
 
 # Continuous integration
-CI_STEPS := design-checks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top early check-floorplan
+CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
+            check-clocks check-flow
 
 ci:
 	@for step in $(CI_STEPS); do \

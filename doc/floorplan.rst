@@ -36,12 +36,13 @@ Banks
 In the partition's own frame (the SW copy, R0) the four banks form a column
 along the west edge, flush with the north edge. They are placed as two
 facing pairs. The lower bank of each pair is mirrored (MX), so the pins of
-both banks, all on their lower edge, face one pin channel of 60.48 µm. That
+both banks, all on their lower edge, face one pin channel of 90.72 µm. That
 channel holds the capture registers of both banks (128 scan flops), the
 byte selects and the BIST compare, about 20,000 µm² of cells, and leaves
 room for the read buses to run east. The pairs stand 11.34 µm apart, back
-to back. The column is 897.66 µm tall, so 334.62 µm of core remain below
-it, and the logic takes the 606.8 µm wide region east of the column.
+to back. The column is 958.14 µm tall, so 274.14 µm of core remain below
+it, and the logic takes the 606.8 µm wide region east of the column. The
+channel was first 60.48 µm wide, which overflowed global routing (run r10).
 
 A keep-out of 5 µm surrounds every bank. Rows inside it are cut and a hard
 placement blockage covers it, so neither the placer nor legalization can
@@ -173,6 +174,93 @@ floorplan. The chains are stitched after global placement, by location:
   change. It ends on the ``clk`` flop closest to its ``scan_out`` pin,
   which is moved beside that pin before legalization. A synchronizer's
   first stage never ends a chain.
+
+Clock tree
+----------
+
+The tree is built on ``clk`` at each level after placement (``make cts-quad``
+and ``make cts-top``). The top builds its tree against the partition's
+timing views, whose clock tree paths give the latency from the partition's
+``clk`` pin to its earliest and latest register, so the four partition pins
+are balanced with the spine's own registers and banks. ``apb_clk`` and
+``tap_tck`` get trees of their own.
+
+The insertion delay limit of 5.1 ns and the skew limit of 0.8 ns hold at
+every flop and bank of the whole die, so they are shared out between the
+levels:
+
+================================ =========== ===========================
+Share                            Limit (ns)  Reason
+================================ =========== ===========================
+Partition, root to register      about 2.0   Fourteen to sixteen levels
+                                             of buffers at fanout 8
+Top, ``clk`` pin to partition    about 2.0   About 1.2 mm from the south
+pins and spine registers                     pin to the die centre
+Skew inside the partition        0.25        ``-max_skew`` of the tree
+Skew of the top's tree           0.30        ``-max_skew`` of the tree
+================================ =========== ===========================
+
+The leaves drive 8 sinks at most, because the kit's fanout limit of 8 holds
+on clock nets too. The tree is built from ``sg13g2_buf_4``, ``_8`` and
+``_16`` with a ``sg13g2_buf_16`` at the root, and aims at 250 ps of slew at
+the registers. Hold into a bank rises with the slew at its clock pin, so
+the stage fails if a bank clock pin has more than 0.15 ns of slew at the
+slow corner.
+
+Once the tree stands, the constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the tree's
+mean arrival, and setup and then hold are repaired. Hold is repaired at
+the slow and fast corners together with a margin of 0.1 ns, which covers
+the gap between estimated and extracted wires into the banks. The stage
+fails if the hold cells come to 2% of the cell area or more.
+
+You check the tree with ``make check-clocks``, which runs
+``scripts/check_clocks.tcl`` on each level's ``cts.odb`` (or on the
+database named by ``DATABASE``). It takes the latency of a sink as the mean
+of its early and late arrival, and the insertion delay as the late arrival,
+at the slow and fast corners. At the top, a partition's registers count at
+its pin's arrival plus the latencies in its view. Registers on ``apb_clk``
+and ``tap_tck`` are left out. The check fails on a miss, and on a database,
+view or arrival that it can't read.
+
+Routing
+-------
+
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to
+TopMetal1 (``make route-quad`` and ``make route-top``). Global routing runs
+with these capacity adjustments:
+
+=========== =========== =======
+Layer       Partition   Top
+=========== =========== =======
+Metal2      0.2         0.0
+Metal3      0.1         0.0
+Metal4      0.1         0.0
+Metal5      0.1         0.0
+TopMetal1               0.0
+=========== =========== =======
+
+The spine needs every vertical track of Metal2 for the buses between the
+partitions and the combiner, so the top takes no adjustment. In the
+partition, the global router may not use Metal5 over a bank. The banks
+block Metal1 to Metal4, so a wire there could only be reached by a
+wrong-way jog on Metal5, which the detailed router could not clear.
+
+The stage fails on any overflow. After global routing, timing is repaired
+on the global routes and antenna faults are mended with ``sg13g2_antennanp``
+diodes at a ratio margin of 10%. Detailed routing starts only when setup
+misses by no more than 0.15 ns (about 2% of the period), because setup
+reads worse on global routes than once the wires are extracted. At the top,
+the partition's abstract has no antenna values, so a diode is placed beside
+each partition input and beside each gate that a partition output drives,
+before global routing.
+
+The final stage fills the rows with ``sg13g2_fill_1`` to ``_8`` only,
+because decap cells break the kit's rule M1.b. It writes the final database,
+DEF and netlist, and merges the DEF with the cells' and banks' GDS (and at
+the top with the partition's GDS) in KLayout. The partition's LEF and
+Liberty views are written from its final database with extracted wires, one
+corner in each session, and the top is built on them.
 
 Results at placement
 --------------------

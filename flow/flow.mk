@@ -8,7 +8,13 @@ TOP := $(BUILD)/rosario_bie
 QUAD_NETLIST ?= $(QUAD)/synth/rosario_quad.v
 TOP_NETLIST ?= $(TOP)/synth/rosario_bie.v
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) /opt/signoff/sdc.tcl
+GDS_MERGE_SCRIPT := flow/common/merge_gds.py
 QUAD_VIEWS := $(QUAD)/views/rosario_quad.lef $(foreach corner,slow typ fast,$(QUAD)/views/rosario_quad_$(corner).lib)
+
+# Merge a level's DEF with the cells' and banks' GDS
+# Arguments: level, folder, then the LEF and GDS of a hardened block if there is one.
+merge_gds = klayout -zz -r $(GDS_MERGE_SCRIPT) -rd top=$(1) -rd def_file=$(2)/final.def -rd out=$(2)/final.gds \
+  -rd block_lef=$(3) -rd block_gds=$(4) > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
 
 # Run a stage when the sha256 of its inputs differs from its stamp
 # Arguments: stamp, inputs, output, stage name, log, command.
@@ -30,7 +36,10 @@ endef
 # Partition
 floorplan-quad: synth-quad $(QUAD)/floorplan.stamp
 place-quad: floorplan-quad $(QUAD)/place.stamp
-views-quad: place-quad $(QUAD)/views.stamp
+cts-quad: place-quad $(QUAD)/cts.stamp
+route-quad: cts-quad $(QUAD)/route.stamp
+final-quad: route-quad $(QUAD)/final.stamp
+views-quad: final-quad $(QUAD)/views.stamp
 
 $(QUAD)/floorplan.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD_NETLIST) constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/floorplan.tcl,$(QUAD)/floorplan.odb,floorplan-quad,$(QUAD)/floorplan.log,BUILD_DIR=$(BUILD) NETLIST=$(QUAD_NETLIST) $(PNR) flow/quad/floorplan.tcl)
@@ -38,13 +47,25 @@ $(QUAD)/floorplan.stamp: FORCE
 $(QUAD)/place.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD)/floorplan.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/place.tcl,$(QUAD)/place.odb,place-quad,$(QUAD)/place.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/place.tcl)
 
+$(QUAD)/cts.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/place.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/cts.tcl,$(QUAD)/cts.odb,cts-quad,$(QUAD)/cts.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/cts.tcl)
+
+$(QUAD)/route.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/cts.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/route.tcl,$(QUAD)/route.odb,route-quad,$(QUAD)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/route.tcl)
+
+$(QUAD)/final.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/route.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/final.tcl $(GDS_MERGE_SCRIPT),$(QUAD)/final.gds,final-quad,$(QUAD)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/final.tcl && $(call merge_gds,rosario_quad,$(QUAD)))
+
 # Write each corner's timing view in a session of its own
 $(QUAD)/views.stamp: FORCE
-	$(call flow_stage,$@,$(QUAD)/place.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/views.tcl,$(QUAD)/views/rosario_quad.lef,views-quad,$(QUAD)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/quad/views.tcl || exit 1; done)
+	$(call flow_stage,$@,$(QUAD)/final.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/views.tcl,$(QUAD)/views/rosario_quad.lef,views-quad,$(QUAD)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/quad/views.tcl || exit 1; done)
 
 # Top
 floorplan-top: synth-top views-quad $(TOP)/floorplan.stamp
 place-top: floorplan-top $(TOP)/place.stamp
+cts-top: place-top $(TOP)/cts.stamp
+route-top: cts-top $(TOP)/route.stamp
+final-top: route-top $(TOP)/final.stamp
 
 $(TOP)/floorplan.stamp: FORCE
 	$(call flow_stage,$@,$(TOP_NETLIST) $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/floorplan.tcl,$(TOP)/floorplan.odb,floorplan-top,$(TOP)/floorplan.log,BUILD_DIR=$(BUILD) NETLIST=$(TOP_NETLIST) $(PNR) flow/top/floorplan.tcl)
@@ -52,8 +73,25 @@ $(TOP)/floorplan.stamp: FORCE
 $(TOP)/place.stamp: FORCE
 	$(call flow_stage,$@,$(TOP)/floorplan.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/place.tcl,$(TOP)/place.odb,place-top,$(TOP)/place.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/place.tcl)
 
+$(TOP)/cts.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/place.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/cts.tcl,$(TOP)/cts.odb,cts-top,$(TOP)/cts.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/cts.tcl)
+
+$(TOP)/route.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/cts.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/route.tcl,$(TOP)/route.odb,route-top,$(TOP)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/route.tcl)
+
+$(TOP)/final.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/route.odb $(QUAD_VIEWS) $(QUAD)/final.gds constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/final.tcl $(GDS_MERGE_SCRIPT),$(TOP)/final.gds,final-top,$(TOP)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/final.tcl && $(call merge_gds,rosario_bie,$(TOP),$(QUAD)/views/rosario_quad.lef,$(QUAD)/final.gds))
+
+# Clock insertion delay and skew after the tree
+check-clocks: cts-quad cts-top
+	@for level in rosario_quad rosario_bie; do \
+	  echo "check-clocks: $$level"; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD) $(PNR) scripts/check_clocks.tcl || exit 1; \
+	done
+
 # Layout picture of the placed top
 picture-top: place-top
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -exit -no_init -no_splash -threads 4 flow/common/picture.tcl
 
-.PHONY: floorplan-quad place-quad views-quad floorplan-top place-top picture-top
+.PHONY: floorplan-quad place-quad cts-quad route-quad final-quad views-quad floorplan-top place-top cts-top route-top \
+  final-top check-clocks picture-top

@@ -2,8 +2,8 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# Read the kit's views for one corner, with the partition's views at the top
-proc read_kit {level corner} {
+# Read the kit's views for one corner or several, with the partition's views at the top
+proc read_kit {level {corners slow}} {
   global tech_lef cell_lef bank_lef corner_libs quad_views
   read_lef $tech_lef
   read_lef $cell_lef
@@ -11,11 +11,22 @@ proc read_kit {level corner} {
   if {$level eq "rosario_bie"} {
     read_lef $quad_views/rosario_quad.lef
   }
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  if {$level eq "rosario_bie"} {
-    read_liberty $quad_views/rosario_quad_$corner.lib
+  foreach corner $corners {
+    set libs [dict get $corner_libs $corner]
+    if {$level eq "rosario_bie"} {
+      lappend libs $quad_views/rosario_quad_$corner.lib
+    }
+    foreach lib $libs {
+      if {$several} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 

@@ -50,7 +50,8 @@ set quad_pin_layer Metal3
 set quad_pin_pitch 0.84
 set quad_group_gap 4.2
 set bank_keepout 5.0
-set bank_pin_channel 60.48
+# The pin channel carries every net of two banks out to the logic on Metal3 and Metal5, and at 60.48 um it overflowed.
+set bank_pin_channel 90.72
 set bank_pair_gap 11.34
 
 # Partition grid
@@ -87,3 +88,34 @@ set utilization_tolerance 3.0
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set cts_max_slew 0.25
+set quad_max_skew 0.25
+set top_max_skew 0.30
+set bank_clock_slew 0.15
+
+# Timing repair after the tree
+# Hold into the banks is over 1 ns at the slow corner, and the margin covers the gap to extracted wires.
+set hold_margin 0.10
+set hold_buffer_limit 2.0
+
+# Routing
+# Metal2 carries the pin access of every row, so it gives up the most capacity in the partition.
+# The top takes no adjustment, because the spine needs every vertical track of Metal2 to carry the partitions' buses.
+set quad_route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set top_route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Detailed routing starts only within this much of the setup target, about 2% of the period
+set route_start_slack -0.15
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Final database
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

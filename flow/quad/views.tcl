@@ -5,12 +5,14 @@ set level rosario_quad
 set out $build_dir/$level
 set corner $::env(CORNER)
 
-# Read the placed partition at one corner
+# Read the final partition at one corner
 # The constraints are read without port drivers, because a driving cell on the clock port would be counted into every arc.
 read_kit $level $corner
-read_db $out/place.odb
+read_db $out/final.odb
+set ::clock_tree_built 1
 read_timing $level func 0
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 # Write the views
 file mkdir $quad_views

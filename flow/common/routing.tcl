@@ -1,0 +1,106 @@
+# Routing steps
+
+# Keep global routes off Metal5 over the banks
+# The banks block Metal1 to Metal4, so a wire on Metal5 over a bank can only be reached by a wrong-way jog, which the detailed router can't clear.
+proc close_over_banks {} {
+  global bank_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set box [$inst getBBox]
+      set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+      set_global_routing_region_adjustment $area -layer Metal5 -adjustment 1.0
+    }
+  }
+}
+
+# Route globally, and stop on any overflow
+# The router writes its congestion report only where some gcell edge is over its capacity.
+proc route_global {out} {
+  file mkdir $out/reports
+  set report $out/reports/congestion.rpt
+  file delete $report
+  global_route -guide_file $out/route.guide -congestion_report_file $report -allow_congestion
+  set overflow 0
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr overflow $excess
+        incr edges
+      }
+    }
+    close $channel
+  }
+  figure overflow $overflow
+  if {$overflow > 0} {
+    error "global routing leaves an overflow of $overflow tracks on $edges gcell edges, listed in $report"
+  }
+}
+
+# Refuse to route in detail while setup misses by more than the start slack
+proc check_route_start {} {
+  set worst [sta::worst_slack_cmd max]
+  figure global_route_wns_ns [sta::format_time $worst 3]
+  if {$worst < $::route_start_slack} {
+    error "setup misses by [sta::format_time $worst 3] ns at global route, so detailed routing does not start"
+  }
+}
+
+# Route in detail and count what the router's checker leaves
+proc route_detailed {out} {
+  set report $out/reports/route_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  set violations 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  figure drc_violations $violations
+}
+
+# Put an antenna diode beside each input of a hardened block and beside each gate that it drives
+# The block's abstract carries no antenna values, so the checker can't see the gates and wires behind its pins.
+proc protect_block_pins {block_master} {
+  global antenna_cell
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend targets [list $net [$iterm getBBox]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets [list $net [[$load getInst] getBBox]]
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach target $targets {
+    lassign $target net box
+    set diode [odb::dbInst_create $block $diode_master block_antenna_[incr count]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+  }
+  figure block_antenna_cells $count
+}
