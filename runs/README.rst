@@ -4,20 +4,26 @@ Runs
 Each row is a run that decided something. Commits are those of the sources
 that the run built. Timing is at the slow corner with 5% OCV and 250 ps of
 setup uncertainty, in func mode, with ideal clocks before the clock tree.
-Overflow and DRC counts come with global and detailed routing, which no run
-has reached yet.
+Overflow is that of global routing and DRC counts those of the router's
+checker after detailed routing. Figures after the clock tree are extracted,
+in func mode at the slow corner, from the flow's own timing, not from a
+sign-off run.
 
-==== ========= ============= ========== ======== ======== ======== ======== ===== ============== =======================
-Run  Commit    Level         Stage      WNS (ns) TNS (ns) Hold     Overflow DRC   Cell area      Record
-                                                          (ns)                    (µm²)
-==== ========= ============= ========== ======== ======== ======== ======== ===== ============== =======================
-r01  6aa5413   rosario_quad  synthesis  \-       \-       \-       \-       \-    373,315        ``r01_first_synthesis``
-r01  6aa5413   rosario_bie   synthesis  \-       \-       \-       \-       \-    305,344        ``r01_first_synthesis``
-r02  bae6947   rosario_quad  placement  -1.404   -9.077   -0.390   \-       \-    445,501        ``r02_first_placement``
-r02  bae6947   rosario_bie   placement  -0.204   -6.643   -0.619   \-       \-    417,094        ``r02_first_placement``
-r03  e9a8d72   rosario_quad  placement  +0.305   0.000    -0.464   \-       \-    447,540        ``r03_scan_budget``
-r03  e9a8d72   rosario_bie   placement  +0.291   0.000    -0.469   \-       \-    398,321        ``r03_scan_budget``
-==== ========= ============= ========== ======== ======== ======== ======== ===== ============== =======================
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
+Run  Commit      Level         Stage      WNS (ns) TNS (ns) Hold     Overflow DRC   Cell area  Record
+                                                            (ns)                    (µm²)
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
+r01  6aa5413     rosario_quad  synthesis  \-       \-       \-       \-       \-    373,315    ``r01_first_synthesis``
+r01  6aa5413     rosario_bie   synthesis  \-       \-       \-       \-       \-    305,344    ``r01_first_synthesis``
+r02  bae6947     rosario_quad  placement  -1.404   -9.077   -0.390   \-       \-    445,501    ``r02_first_placement``
+r02  bae6947     rosario_bie   placement  -0.204   -6.643   -0.619   \-       \-    417,094    ``r02_first_placement``
+r03  e9a8d72     rosario_quad  placement  +0.305   0.000    -0.464   \-       \-    447,540    ``r03_scan_budget``
+r03  e9a8d72     rosario_bie   placement  +0.291   0.000    -0.469   \-       \-    398,321    ``r03_scan_budget``
+r10  uncommitted rosario_quad  route      +0.384   0.000    \-       5,316    919   462,583    ``r10_partition_route``
+r10  fa19e18     rosario_quad  final      +0.565   0.000    +0.073   0        0     463,521    ``r10_partition_route``
+r11  uncommitted rosario_bie   global     \-       \-       \-       2,424    \-    \-         ``r11_top_route``
+r11  fa19e18     rosario_bie   final      +0.020   0.000    +0.084   0        0     442,724    ``r11_top_route``
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
 
 Hold is not repaired before the clock tree, so its negative figures at
 placement are expected.
