@@ -47,7 +47,7 @@ set mode func
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
-synthesize
+synthesize -stages $out/stages
 file mkdir $out
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt

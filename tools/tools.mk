@@ -12,7 +12,7 @@ PNR := laypnr -exit -no_init -no_splash -threads 4
 SIM := poppy sim
 
 # Equivalence
-EQUIV := eqcheck
+EQUIV := bash tools/equiv.sh
 
 # Installed tools that the build needs
 TOOLS_NEEDED := gatesyn laypnr poppy eqcheck signoff openroad verilator
