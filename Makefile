@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 
-.PHONY: all check-tools check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
+.PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE
 
 all: place-top
@@ -83,6 +83,13 @@ check-tools:
 check-flow: final-quad final-top
 	@BUILD_DIR=$(BUILD) bash scripts/check_flow.sh
 
+# Equivalence of each level's final netlist with the RTL
+equiv-quad: final-quad
+	$(EQUIV) rosario_quad $(QUAD)/final.odb $(QUAD_RTL)
+
+equiv-top: final-top
+	$(EQUIV) rosario_bie $(TOP)/final.odb $(TOP_RTL)
+
 # Testbench on the RTL
 bench:
 	@test -f tools/bench_sim.sh || { echo "bench: tools/bench_sim.sh is missing"; exit 1; }
@@ -115,7 +122,7 @@ early-quad early-top:
 
 # Continuous integration
 CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
-            check-clocks check-flow
+            check-clocks check-flow equiv-quad equiv-top
 
 ci:
 	@for step in $(CI_STEPS); do \
