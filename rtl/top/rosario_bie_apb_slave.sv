@@ -25,7 +25,6 @@ module rosario_bie_apb_slave (
 
   typedef enum logic [1:0] {
     IDLE,
-    START,
     WAIT,
     COMPLETE
   } state_t;
@@ -34,7 +33,6 @@ module rosario_bie_apb_slave (
   logic [1:0] settle;
   logic core_running;
   logic acknowledge_seen;
-  logic begin_transfer;
   logic launch;
 
   // Synchronize core inputs
@@ -70,9 +68,10 @@ module rosario_bie_apb_slave (
     end
   end
 
-  // Decide at setup or while held
-  assign begin_transfer = (state == IDLE && apb_sel && !apb_enable) || state == START;
-  assign launch = begin_transfer && settle[1] && core_running && !acknowledge_seen;
+  // Take an access in either phase
+  // An access whose setup edge falls before apb_rst_sync_n releases is first seen in its
+  // access phase, so apb_enable is ignored here. The access then waits in IDLE.
+  assign launch = state == IDLE && apb_sel && settle[1] && core_running && !acknowledge_seen;
 
   // Run the handshake
   always_ff @(posedge apb_clk or negedge apb_rst_sync_n) begin
@@ -84,19 +83,15 @@ module rosario_bie_apb_slave (
       apb_rdata <= '0;
     end else begin
       case (state)
-        IDLE, START: begin
-          if (begin_transfer) begin
-            if (launch) begin
-              state <= WAIT;
-              request <= 1'b1;
-            end else if (settle[1] && !core_running) begin
-              state <= COMPLETE;
-              apb_ready <= 1'b1;
-              apb_slverr <= 1'b1;
-              apb_rdata <= '0;
-            end else begin
-              state <= START;
-            end
+        IDLE: begin
+          if (launch) begin
+            state <= WAIT;
+            request <= 1'b1;
+          end else if (apb_sel && settle[1] && !core_running) begin
+            state <= COMPLETE;
+            apb_ready <= 1'b1;
+            apb_slverr <= 1'b1;
+            apb_rdata <= '0;
           end
         end
 

@@ -144,8 +144,15 @@ module rosario_bie_combiner #(
   end
 
   // Check that the partitions run in lock step
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // The check starts at the first reset, because the state before it is arbitrary and rst_n
+  // is already high. The flag is two-state so that it powers up clear in simulation, and
+  // synthesis drops it because only the assertion reads it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
       assert (prj_valid == 4'b0000 || prj_valid == 4'b1111)
         else $error("projection sums arrived out of step");
     end

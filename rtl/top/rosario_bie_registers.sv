@@ -271,8 +271,15 @@ module rosario_bie_registers #(
   end
 
   // Check the store against BIST
-  always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+  // The check starts at the first core reset, because the state before it is arbitrary and
+  // core_rst_n is already high. The flag is two-state so that it powers up clear in
+  // simulation, and synthesis drops it because only the assertion reads it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
       assert (!(store_req && bist_active));
     end
   end
