@@ -19,7 +19,8 @@ module bie_bist_collar #(
   output logic               bank_bist_ren,
   output logic [8:0]         bank_bist_addr,
   output logic [63:0]        bank_bist_din,
-  input  logic [64*BANKS-1:0] bank_dout,
+  input  logic [64*BANKS-1:0] bank_captured,
+  output logic               capture_due,
   output logic [BANKS-1:0]   fail
 );
 
@@ -43,10 +44,12 @@ module bie_bist_collar #(
   assign bank_bist_din = pattern_word;
 
   // Follow a checked read to its data
-  logic        access_check;
-  logic        capture_check;
-  logic [63:0] access_expected;
-  logic [63:0] capture_expected;
+  // The compare reads the caller's capture registers, which take the bank outputs on the edge after
+  // the read. Where they are clock gated, capture_due must enable them.
+  logic       access_check;
+  logic       capture_check;
+  logic [1:0] access_expected;
+  logic [1:0] capture_expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,17 +61,13 @@ module bie_bist_collar #(
     end
   end
 
+  // Both backgrounds repeat every two bits, so one bit pair of the expected word is kept.
   always_ff @(posedge clk) begin
-    access_expected <= pattern_word;
+    access_expected <= pattern_word[1:0];
     capture_expected <= access_expected;
   end
 
-  // Capture the read data beside the bank pins
-  logic [64*BANKS-1:0] captured;
-
-  always_ff @(posedge clk) begin
-    captured <= bank_dout;
-  end
+  assign capture_due = access_check;
 
   // Compare and keep the fail bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,7 +77,7 @@ module bie_bist_collar #(
       fail <= '0;
     end else if (capture_check) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (captured[64*bank +: 64] != capture_expected) begin
+        if (bank_captured[64*bank +: 64] != {32{capture_expected}}) begin
           fail[bank] <= 1'b1;
         end
       end

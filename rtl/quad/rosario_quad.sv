@@ -214,14 +214,15 @@ module rosario_quad #(
   );
 
   // Pixel banks and their BIST collar
-  logic        bank_bist_en;
-  logic        bank_bist_men;
-  logic        bank_bist_wen;
-  logic        bank_bist_ren;
-  logic [8:0]  bank_bist_addr;
-  logic [63:0] bank_bist_din;
+  logic         bank_bist_en;
+  logic         bank_bist_men;
+  logic         bank_bist_wen;
+  logic         bank_bist_ren;
+  logic [8:0]   bank_bist_addr;
+  logic [63:0]  bank_bist_din;
   logic [255:0] bank_dout;
-  logic [3:0]  collar_fail;
+  logic [255:0] bank_captured;
+  logic [3:0]   collar_fail;
 
   bie_bist_collar #(
     .BANKS (4)
@@ -242,7 +243,8 @@ module rosario_quad #(
     .bank_bist_ren  (bank_bist_ren),
     .bank_bist_addr (bank_bist_addr),
     .bank_bist_din  (bank_bist_din),
-    .bank_dout      (bank_dout),
+    .bank_captured  (bank_captured),
+    .capture_due    (),
     .fail           (collar_fail)
   );
 
@@ -318,25 +320,33 @@ module rosario_quad #(
     .bist_din  (bank_bist_din)
   );
 
+  // Capture the bank data
+  // The banks deliver about 6.5 ns after the clock, so these registers take the data with no logic
+  // before them. The interpolator and the BIST compare both read them, and because they load in
+  // every cycle the collar's capture_due is left open.
+  always_ff @(posedge clk) begin
+    bank_captured <= bank_dout;
+  end
+
   // Interpolator
   logic       sample_valid;
   logic       sample_first;
   logic [7:0] sample_data;
 
   rosario_quad_interpolator u_interpolator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .read_valid   (read_valid),
-    .read_first   (read_first),
-    .read_byte    (read_byte),
-    .read_u_odd   (read_u_odd),
-    .read_v_odd   (read_v_odd),
-    .read_fx      (read_fx),
-    .read_fy      (read_fy),
-    .bank_dout    (bank_dout),
-    .sample_valid (sample_valid),
-    .sample_first (sample_first),
-    .sample_data  (sample_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .read_valid    (read_valid),
+    .read_first    (read_first),
+    .read_byte     (read_byte),
+    .read_u_odd    (read_u_odd),
+    .read_v_odd    (read_v_odd),
+    .read_fx       (read_fx),
+    .read_fy       (read_fy),
+    .bank_captured (bank_captured),
+    .sample_valid  (sample_valid),
+    .sample_first  (sample_first),
+    .sample_data   (sample_data)
   );
 
   // Median

@@ -10,7 +10,7 @@ module rosario_quad_interpolator (
   input  logic         read_v_odd,
   input  logic [5:0]   read_fx,
   input  logic [5:0]   read_fy,
-  input  logic [255:0] bank_dout,
+  input  logic [255:0] bank_captured,
   output logic         sample_valid,
   output logic         sample_first,
   output logic [7:0]   sample_data
@@ -43,9 +43,7 @@ module rosario_quad_interpolator (
     access_fy <= read_fy;
   end
 
-  // Capture the bank data
-  // The banks deliver about 6.5 ns after the clock, so these registers take the data with no logic before them.
-  logic [63:0] capture [4];
+  // Follow the bank data into the capture registers
   logic        capture_valid;
   logic        capture_first;
   logic [11:0] capture_byte;
@@ -53,12 +51,6 @@ module rosario_quad_interpolator (
   logic        capture_v_odd;
   logic [5:0]  capture_fx;
   logic [5:0]  capture_fy;
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      capture[bank] <= bank_dout[64*bank +: 64];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +79,7 @@ module rosario_quad_interpolator (
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_byte[bank] = capture[bank][8*capture_byte[3*bank +: 3] +: 8];
+      bank_byte[bank] = bank_captured[64*bank + 8*capture_byte[3*bank +: 3] +: 8];
     end
   end
 
