@@ -47,9 +47,20 @@ module rosario_quad_control (
     end
   end
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check pass spacing
   always_ff @(posedge clk) begin
-    if (rst_n && seq_start) begin
+    if (reset_acted && rst_n && seq_start) begin
       assert (!issue_valid || issue_index == LAST_INDEX)
         else $error("pass started less than a pass length after the previous one");
     end

@@ -255,9 +255,20 @@ module rosario_quad_median (
 
   assign median_data = sorted[EDGE];
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check the window input order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_acted && rst_n) begin
       assert (!(tail_active && (head_feed || own_feed)))
         else $error("neighbour tail overlaps the next pass");
     end

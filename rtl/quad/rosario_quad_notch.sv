@@ -186,10 +186,21 @@ module rosario_quad_notch #(
     end
   end
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check pass continuity
   // The phase counters assume that a pass never pauses or skips an angle.
   property pass_continues;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_acted)
     sample_valid && !sample_first |->
       $past(sample_valid) && $past(sample_angle) == sample_angle - 7'd1
       && $past(sample_subtract) == sample_subtract && $past(sample_slot) == sample_slot;
@@ -205,7 +216,7 @@ module rosario_quad_notch #(
   assign projection_ends = {2{sample_valid && !sample_subtract && sample_last}} & {sample_slot, !sample_slot};
   assign slot_written = {2{cof_valid}} & {cof_slot, !cof_slot};
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     |$past(projection_ends, 8) |-> ($past(projection_ends, 8) & ~(slot_written | $past(slot_written, 1)
       | $past(slot_written, 2) | $past(slot_written, 3) | $past(slot_written, 4) | $past(slot_written, 5)
       | $past(slot_written, 6) | $past(slot_written, 7))) == 2'b00)

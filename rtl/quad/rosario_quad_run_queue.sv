@@ -116,9 +116,20 @@ module rosario_quad_run_queue (
     end
   end
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check that a ring is sent before its bank is needed again
   always_ff @(posedge clk) begin
-    if (rst_n && (store_valid || ring_done)) begin
+    if (reset_acted && rst_n && (store_valid || ring_done)) begin
       assert (!bank_full[write_bank])
         else $error("run queue overrun: the ring before last has not been sent");
     end

@@ -213,9 +213,20 @@ module rosario_quad_sampler (
     read_fy <= fy;
   end
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check that writes keep out of passes
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_acted && rst_n) begin
       assert (!(write_valid && point_valid))
         else $error("bank write during a pass");
     end

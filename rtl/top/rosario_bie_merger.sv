@@ -240,9 +240,20 @@ module rosario_bie_merger (
 
   assign end_word = push_data;
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check that rings arrive one at a time
   always_ff @(posedge clk) begin
-    if (rst_n && (ring_go || empty_go)) begin
+    if (reset_acted && rst_n && (ring_go || empty_go)) begin
       assert (state == IDLE)
         else $error("ring started while the merger was busy");
     end

@@ -94,9 +94,20 @@ module rosario_bie_result_queue (
     end
   end
 
+  // Arm the checks once a reset has acted
+  // The flag is two-state, so it powers up clear in simulation, and synthesis drops it
+  // because only the checks read it.
+  bit reset_acted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Check the reservations
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (reset_acted && rst_n && push && !pop) begin
       assert (count < 6'(DEPTH))
         else $error("result queue overflow");
     end
