@@ -80,3 +80,24 @@ S5   serious  A release synchronizer on              The TAP controller, instruc
               ``tap_trst_n`` makes the TAP miss the  register and test mode are reset by
               first TMS bits after release           ``tap_trst_n`` directly
 ==== ======== ====================================== ======================================= ===================================
+
+Findings during implementation
+------------------------------
+
+==== ======== ====================================== ======================================= ===================================
+Id   Severity Failing case                           Fix                                     Covered by
+==== ======== ====================================== ======================================= ===================================
+I1   serious  ``rst_n`` asserting within about 1 ns  The reference banks' enables are        Not covered: simulation has no hold
+              after a clock edge clears the          cleared at a clock edge, so an issued   window, and the reset's assertion is
+              reference bank's enables inside its    write finishes whole                    not timed against the banks
+              hold window and can corrupt the word
+              being written
+I2   minor    A bank capture register holding X      None yet; the compare sees only known   Listed as a weakness of the BIST
+              makes the collar's compare false in    values                                  runs in the four-state simulator
+              four-state simulation, so that bank is
+              never flagged
+I3   minor    A setup phase on the first or second   The slave starts an access in either    ``test=reset_apb``,
+              ``apb_clk`` edge after ``apb_rst_n``   phase once its reset has released       ``test=bist_resets``
+              was missed and the access never ended
+==== ======== ====================================== ======================================= ===================================
+

@@ -114,19 +114,28 @@ module rosario_bie_refstore (
   logic        op_bank;
   logic        op_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clear the bank enables at a clock edge, never between edges
+  // An asynchronous clear could land inside the bank's hold window of about 1 ns and
+  // corrupt a word being written, so a core reset lets an issued write finish whole.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_men <= '0;
       bank_wen <= 1'b0;
       bank_ren <= 1'b0;
-      op_engine <= 1'b0;
-      op_store <= 1'b0;
-      store_pending <= 1'b0;
     end else begin
       bank_men[0] <= (grant_engine | grant_store) & ~grant_index[10];
       bank_men[1] <= (grant_engine | grant_store) & grant_index[10];
       bank_wen <= grant_store & store_write;
       bank_ren <= grant_engine | (grant_store & ~store_write);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_engine <= 1'b0;
+      op_store <= 1'b0;
+      store_pending <= 1'b0;
+    end else begin
       op_engine <= grant_engine;
       op_store <= grant_store;
       if (grant_store) begin
@@ -158,6 +167,9 @@ module rosario_bie_refstore (
   logic [63:0] collar_din;
   logic [63:0] bank0_dout;
   logic [63:0] bank1_dout;
+  logic [63:0] bank0_capture;
+  logic [63:0] bank1_capture;
+  logic        bist_capture;
 
   bie_bist_collar #(.BANKS(2)) u_collar (
     .clk            (clk),
@@ -176,7 +188,8 @@ module rosario_bie_refstore (
     .bank_bist_ren  (collar_ren),
     .bank_bist_addr (collar_addr),
     .bank_bist_din  (collar_din),
-    .bank_dout      ({bank1_dout, bank0_dout}),
+    .bank_captured  ({bank1_capture, bank0_capture}),
+    .capture_due    (bist_capture),
     .fail           (bist_fail)
   );
 
@@ -223,8 +236,6 @@ module rosario_bie_refstore (
   logic        read_half;
   logic [1:0]  capture_enable;
   logic [1:0]  capture_clk;
-  logic [63:0] bank0_capture;
-  logic [63:0] bank1_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,8 +258,9 @@ module rosario_bie_refstore (
     end
   end
 
-  assign capture_enable[0] = (read_engine | read_store) & ~read_bank;
-  assign capture_enable[1] = (read_engine | read_store) & read_bank;
+  // A checked BIST read loads both banks' registers for the collar's compare.
+  assign capture_enable[0] = ((read_engine | read_store) & ~read_bank) | bist_capture;
+  assign capture_enable[1] = ((read_engine | read_store) & read_bank) | bist_capture;
 
   bie_clock_gate u_capture0_gate (
     .clk         (clk),
