@@ -52,7 +52,8 @@ high. A word with ``pix_sof`` high starts an image as word 0, samples
 ``pix_mold``, and restarts the count even in the middle of an image. Words
 accepted before the first ``pix_sof`` after reset are dropped. When word
 8,191 is accepted, ``pix_ready`` falls in the next cycle and inspection
-starts.
+starts. Words accepted after an image has ended and before the next
+``pix_sof`` are dropped too.
 
 ``pix_ready`` is low while ``rst_n`` is low or its synchronizer has not yet
 released, while an image is being inspected, while BIST runs, and while the
