@@ -52,15 +52,11 @@ module rosario_quad_control (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check pass spacing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check pass spacing
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n && seq_start) begin
+    end else if (reset_acted && seq_start) begin
       assert (!issue_valid || issue_index == LAST_INDEX)
         else $error("pass started less than a pass length after the previous one");
     end

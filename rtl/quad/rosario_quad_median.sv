@@ -260,15 +260,11 @@ module rosario_quad_median (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check the window input order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check the window input order
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n) begin
+    end else if (reset_acted) begin
       assert (!(tail_active && (head_feed || own_feed)))
         else $error("neighbour tail overlaps the next pass");
     end

@@ -194,6 +194,8 @@ module rosario_quad_notch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
+    end else begin
+      reset_acted <= reset_acted;
     end
   end
 

@@ -121,15 +121,11 @@ module rosario_quad_run_queue (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check that a ring is sent before its bank is needed again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check that a ring is sent before its bank is needed again
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n && (store_valid || ring_done)) begin
+    end else if (reset_acted && (store_valid || ring_done)) begin
       assert (!bank_full[write_bank])
         else $error("run queue overrun: the ring before last has not been sent");
     end

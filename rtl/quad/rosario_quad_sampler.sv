@@ -218,15 +218,11 @@ module rosario_quad_sampler (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check that writes keep out of passes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check that writes keep out of passes
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n) begin
+    end else if (reset_acted) begin
       assert (!(write_valid && point_valid))
         else $error("bank write during a pass");
     end

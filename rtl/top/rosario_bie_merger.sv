@@ -245,15 +245,11 @@ module rosario_bie_merger (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check that rings arrive one at a time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check that rings arrive one at a time
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n && (ring_go || empty_go)) begin
+    end else if (reset_acted && (ring_go || empty_go)) begin
       assert (state == IDLE)
         else $error("ring started while the merger was busy");
     end

@@ -99,15 +99,11 @@ module rosario_bie_result_queue (
   // because only the checks read it.
   bit reset_acted;
 
+  // Check the reservations
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_acted <= 1'b1;
-    end
-  end
-
-  // Check the reservations
-  always_ff @(posedge clk) begin
-    if (reset_acted && rst_n && push && !pop) begin
+    end else if (reset_acted && push && !pop) begin
       assert (count < 6'(DEPTH))
         else $error("result queue overflow");
     end
