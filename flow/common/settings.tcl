@@ -50,6 +50,8 @@ set quad_pin_layer Metal3
 set quad_pin_pitch 0.84
 set quad_group_gap 4.2
 set bank_keepout 5.0
+set bank_side_strip 60.0
+set bank_side_density 50.0
 # The pin channel carries every net of two banks out to the logic on Metal3 and Metal5, and at 60.48 um it overflowed.
 set bank_pin_channel 90.72
 set bank_pair_gap 11.34

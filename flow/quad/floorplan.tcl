@@ -59,6 +59,20 @@ foreach inst $banks {
     [expr {[$box xMax] + $keepout}] [expr {min(round($quad_height * $dbu), [$box yMax] + $keepout)}]
 }
 
+# Thin out cells beside the bank column
+# The read buses leave the pin channels and turn along the column's east side, where global
+# routing overflowed by a few tracks, so cells there are held to a lower density.
+set column_east 0
+set column_south [expr {round($quad_height * $dbu)}]
+foreach inst $banks {
+  set box [$inst getBBox]
+  set column_east [expr {max($column_east, [$box xMax] + $keepout)}]
+  set column_south [expr {min($column_south, [$box yMin] - $keepout)}]
+}
+set strip [odb::dbBlockage_create $block $column_east $column_south \
+  [expr {$column_east + round($bank_side_strip * $dbu)}] [expr {round($quad_height * $dbu)}]]
+$strip setMaxDensity $bank_side_density
+
 # Place the pins on the east edge, grouped by bus from the north end
 # The north end of the east edge lies toward the die centre in every orientation that the top uses.
 set groups {prj_ cof_ edg_out_ edg_in_ seq_ clk rst_n ref_ run_ wr_ bist_ cfg_ scan_}
