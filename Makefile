@@ -97,9 +97,9 @@ bench:
 
 # Sign-off checks of the sources alone
 design-checks:
-	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/rosario_quad
-	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/rosario_bie
 
 # Constraints before routing, on the placed DEF where the flow exists, else on the netlist
