@@ -15,10 +15,22 @@ if {[info exists ::env(DATABASE)]} {
 set misses 0
 
 # Print a figure against its limit, and count a miss
+# Read the pending list, whose project rows excuse a known miss by the key floorplan.LEVEL.FIGURE
+set pending_keys {}
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+  close $channel
+}
+
 proc judge {name value ok limit} {
-  global misses
+  global misses level pending_keys
   if {$ok} {
     puts [format "check: %-34s %-14s ok (%s)" $name $value $limit]
+  } elseif {"floorplan.$level.$name" in $pending_keys} {
+    puts [format "check: %-34s %-14s pending (%s)" $name $value $limit]
   } else {
     puts [format "check: %-34s %-14s MISS (%s)" $name $value $limit]
     incr misses

@@ -42,10 +42,10 @@ for level in rosario_quad rosario_bie; do
   violations=$(figure "$route_log" drc_violations)
   setup=$(figure "$final_log" wns_ns)
   hold=$(figure "$final_log" hold_ns)
-  judge "$level:flow:overflow" "$overflow" "$(awk -v v="$overflow" 'BEGIN { print (v == 0) }')" "no overflow"
-  judge "$level:flow:drc" "$violations" "$(awk -v v="$violations" 'BEGIN { print (v == 0) }')" "no router violation"
-  judge "$level:flow:setup" "$setup" "$(awk -v v="$setup" 'BEGIN { print (v >= 0) }')" "setup slack not negative"
-  judge "$level:flow:hold" "$hold" "$(awk -v v="$hold" 'BEGIN { print (v >= 0) }')" "hold slack not negative"
+  judge "flow.$level.overflow" "$overflow" "$(awk -v v="$overflow" 'BEGIN { print (v == 0) }')" "no overflow"
+  judge "flow.$level.drc" "$violations" "$(awk -v v="$violations" 'BEGIN { print (v == 0) }')" "no router violation"
+  judge "flow.$level.setup" "$setup" "$(awk -v v="$setup" 'BEGIN { print (v >= 0) }')" "setup slack not negative"
+  judge "flow.$level.hold" "$hold" "$(awk -v v="$hold" 'BEGIN { print (v >= 0) }')" "hold slack not negative"
 done
 
 if [ "$misses" -gt 0 ]; then
