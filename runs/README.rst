@@ -9,10 +9,10 @@ checker after detailed routing. Figures after the clock tree are extracted,
 in func mode at the slow corner, from the flow's own timing, not from a
 sign-off run.
 
-==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 Run  Commit      Level         Stage      WNS (ns) TNS (ns) Hold     Overflow DRC   Cell area  Record
                                                             (ns)                    (µm²)
-==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 r01  6aa5413     rosario_quad  synthesis  \-       \-       \-       \-       \-    373,315    ``r01_first_synthesis``
 r01  6aa5413     rosario_bie   synthesis  \-       \-       \-       \-       \-    305,344    ``r01_first_synthesis``
 r02  bae6947     rosario_quad  placement  -1.404   -9.077   -0.390   \-       \-    445,501    ``r02_first_placement``
@@ -23,7 +23,9 @@ r10  uncommitted rosario_quad  route      +0.384   0.000    \-       5,316    91
 r10  fa19e18     rosario_quad  final      +0.565   0.000    +0.073   0        0     463,521    ``r10_partition_route``
 r11  uncommitted rosario_bie   global     \-       \-       \-       2,424    \-    \-         ``r11_top_route``
 r11  fa19e18     rosario_bie   final      +0.020   0.000    +0.084   0        0     442,724    ``r11_top_route``
-==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =======================
+r12  fb776c6     rosario_quad  final      +0.538   0.000    +0.015   0        0     438,352    ``r12_first_green_flow``
+r12  fb776c6     rosario_bie   final      +0.650   0.000    +0.073   0        0     420,478    ``r12_first_green_flow``
+==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
 placement are expected.
