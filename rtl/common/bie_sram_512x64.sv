@@ -46,24 +46,27 @@ module bie_sram_512x64 (
 
   // Check idle ports around A_BIST_EN changes
   // The macro's timing views have no arc on A_BIST_EN, so this rule is held in simulation alone.
+  // The check is armed by a two-state flag that only a reset sets, because registers start at random in gate-level runs.
+  bit reset_acted;
   logic bist_en_previous;
   logic busy_previous;
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_acted <= 1'b1;
       bist_en_previous <= 1'b0;
       busy_previous <= 1'b0;
       checking <= 1'b0;
     end else begin
       bist_en_previous <= bist_en;
       busy_previous <= men | bist_men;
-      checking <= 1'b1;
+      checking <= reset_acted;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checking && bist_en != bist_en_previous) begin
+    if (reset_acted && checking && bist_en != bist_en_previous) begin
       assert (!men && !bist_men && !busy_previous)
         else $error("bank port active next to an A_BIST_EN change");
     end

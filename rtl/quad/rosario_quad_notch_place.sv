@@ -93,22 +93,32 @@ module rosario_quad_notch_place (
   end
 
   // Hold the coefficient slots
-  logic signed [13:0] slot_cos [2];
-  logic signed [13:0] slot_sin [2];
+  // Keep each slot a register of its own, because an array written on two clocks reads as a memory.
+  logic signed [13:0] slot0_cos;
+  logic signed [13:0] slot0_sin;
+  logic signed [13:0] slot1_cos;
+  logic signed [13:0] slot1_sin;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    always_ff @(posedge slot_clk[slot]) begin
-      slot_cos[slot] <= cof_data[13:0];
-      slot_sin[slot] <= cof_data[27:14];
-    end
+  always_ff @(posedge slot_clk[0]) begin
+    slot0_cos <= cof_data[13:0];
+    slot0_sin <= cof_data[27:14];
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    slot1_cos <= cof_data[13:0];
+    slot1_sin <= cof_data[27:14];
   end
 
   // Select multiplier operands
+  logic signed [13:0] held_cos;
+  logic signed [13:0] held_sin;
   logic signed [13:0] operand_cos;
   logic signed [13:0] operand_sin;
 
-  assign operand_cos = sample_subtract ? slot_cos[sample_slot] : $signed({6'b0, sample_data});
-  assign operand_sin = sample_subtract ? slot_sin[sample_slot] : $signed({6'b0, sample_data});
+  assign held_cos = sample_slot ? slot1_cos : slot0_cos;
+  assign held_sin = sample_slot ? slot1_sin : slot0_sin;
+  assign operand_cos = sample_subtract ? held_cos : $signed({6'b0, sample_data});
+  assign operand_sin = sample_subtract ? held_sin : $signed({6'b0, sample_data});
 
   // Multiply
   // The table never reaches -2048, so every product fits 25 bits.

@@ -57,7 +57,8 @@ module rosario_bie_result_queue (
   end
 
   // Store words behind one clock gate per entry
-  logic [32:0] entry_word [ENTRIES];
+  // Keep each entry a register of its own, because an array written on many clocks reads as a memory.
+  logic [ENTRIES-1:0][32:0] entry_word;
   logic [ENTRIES-1:0] entry_clk;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -72,9 +73,13 @@ module rosario_bie_result_queue (
       .gated_clk   (entry_clk[e])
     );
 
+    logic [32:0] word;
+
     always_ff @(posedge entry_clk[e]) begin
-      entry_word[e] <= {push_last, push_data};
+      word <= {push_last, push_data};
     end
+
+    assign entry_word[e] = word;
   end
 
   // Load the output register
