@@ -7,7 +7,8 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
-        check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE
+        check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
+        views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing
 
 all: place-top
 
@@ -119,6 +120,63 @@ early-quad early-top:
 	test -f $$view || view=$(BUILD)/$$level/synth/$$level.v; \
 	echo "$@: $$level on $$view"; \
 	$(SIGNOFF) run signoff/$$level.toml --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
+
+# Top views: the abstract, one timing view a corner and one plain SDC a mode, each in a session of its own
+views-top: final-top $(TOP)/views.stamp
+
+$(TOP)/views.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/final.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/views.tcl,$(TOP)/views/rosario_bie.lef,views-top,$(TOP)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/top/views.tcl || exit 1; done; for mode in func shift capture bist; do BUILD_DIR=$(BUILD) MODE=$$mode $(PNR) flow/top/views.tcl || exit 1; done)
+
+# Parasitics of each level at the slow, typical and fast corners
+parasitics: final-quad final-top $(QUAD)/parasitics.stamp $(TOP)/parasitics.stamp
+
+$(QUAD)/parasitics.stamp $(TOP)/parasitics.stamp: FORCE
+	$(call flow_stage,$@,$(@D)/final.odb $(FLOW_COMMON),$(@D)/parasitics/$(notdir $(@D))_fast.spef,parasitics-$(notdir $(@D)),$(@D)/parasitics.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) LEVEL=$(notdir $(@D)) CORNER=$$corner $(PNR) flow/common/parasitics.tcl || exit 1; done)
+
+# Scan shift simulation through every chain of the final netlists
+scan-sim: final-quad final-top
+	BUILD_DIR=$(BUILD) bash tools/scan_sim.sh
+
+# Four-state reset check on the RTL and on the final netlists
+xreset-rtl:
+	BUILD_DIR=$(BUILD) bash tools/xreset_sim.sh rtl
+
+xreset-netlist: final-quad final-top
+	BUILD_DIR=$(BUILD) bash tools/xreset_sim.sh netlist
+
+# Flat timing and clocks across the hierarchy, one session for each mode and corner
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := slow fast
+
+flat-timing: parasitics
+	@mkdir -p $(BUILD)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(BUILD)/flat/$${mode}_$$corner.log; \
+	    echo "flat-timing: $$mode mode at the $$corner corner, log in $$log"; \
+	    MODE=$$mode CORNER=$$corner BUILD_DIR=$(BUILD) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep -e '^figure' -e '^flat: flat\.' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "flat-timing: $$failed sessions failed"; exit 1; }
+
+# Hand-off views for chip integration, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+
+handoff: views-quad views-top parasitics
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@for level in rosario_quad rosario_bie; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/; \
+	  cp $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/lib/; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $(BUILD)/$$level/parasitics/*.spef $(HANDOFF)/spef/; \
+	done
+	@cp $(TOP)/views/rosario_bie_*.sdc $(HANDOFF)/sdc/
+	@cp constraints/rosario_quad.sdc $(HANDOFF)/sdc/rosario_quad.sdc
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF)"
 
 # Continuous integration
 CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \

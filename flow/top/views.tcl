@@ -1,0 +1,40 @@
+# Top hand-off views
+
+source flow/common/kit.tcl
+set level rosario_bie
+set out $build_dir/$level
+set views $out/views
+file mkdir $views
+
+# Write one mode's constraints as a plain SDC, in a session of its own
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  read_kit $level slow
+  read_db $out/final.odb
+  set ::clock_tree_built 1
+  read_timing $level $mode
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${level}_$mode.sdc
+  puts "views: wrote $views/${level}_$mode.sdc"
+  exit
+}
+
+# Read the final top at one corner
+# The constraints are read without port drivers, because a driving cell on the clock port would be counted into every arc.
+set corner $::env(CORNER)
+read_kit $level $corner
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_timing $level func 0
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# Write the timing view of this corner
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+puts "views: wrote $views/${level}_$corner.lib"
+
+# Write the abstract once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "views: wrote $views/$level.lef"
+}
