@@ -4,7 +4,8 @@
 if {![info exists mode]} {
   set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 }
-if {$mode ni {func shift capture bist}} {
+# The flow mode is func with scan_en left free, so that the flow repairs the shift paths' hold too.
+if {$mode ni {func shift capture bist flow}} {
   error "unknown mode $mode"
 }
 if {![info exists port_drivers]} {
@@ -43,11 +44,11 @@ set_timing_derate -late 1.05 -net_delay
 set test_mode_q [get_pins {u_control.u_tap.test_mode$*/Q}]
 set bist_enable_q [get_pins {u_control.u_bist.bist_en$*/Q}]
 set resets [get_ports {rst_n apb_rst_n tap_trst_n}]
-if {$mode ne "shift"} {
+if {$mode in {func capture bist}} {
   # Hold scan_en low outside shift, so every scan flop takes its functional data and every clock gate its enable
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode in {func bist}} {
+if {$mode in {func bist flow}} {
   # Hold the TAP's test-mode register off in the functional modes, so the reset synchronizers are timed
   set_case_analysis 0 $test_mode_q
 }
@@ -132,3 +133,11 @@ set_false_path -hold -from $foreign_clocks -to [get_clocks clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $foreign_clocks
 # Hold does not apply between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to $foreign_clocks
+
+# APB receivers in shift mode
+# scan_en holds every scan flop on its scan input in shift mode, so the APB data reaching the core receivers' D pins is never taken.
+# Their hold checks against the later core clock are dropped there, while the scan inputs behind the lockup latch keep theirs.
+if {$mode eq "shift"} {
+  set apb_receivers [get_pins {u_control.u_registers.access_*/D u_control.u_registers.u_request_sync.stage1*/D}]
+  set_false_path -hold -from [get_clocks apb_clk] -to $apb_receivers
+}

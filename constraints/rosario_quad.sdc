@@ -4,7 +4,8 @@
 if {![info exists mode]} {
   set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 }
-if {$mode ni {func shift capture bist}} {
+# The flow mode is func with scan_en left free, so that the flow repairs the shift paths' hold too.
+if {$mode ni {func shift capture bist flow}} {
   error "unknown mode $mode"
 }
 if {![info exists port_drivers]} {
@@ -27,7 +28,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-if {$mode ne "shift"} {
+if {$mode in {func capture bist}} {
   # Hold scan_en low outside shift, so every scan flop takes its functional data and every clock gate its enable
   set_case_analysis 0 [get_ports scan_en]
 }
