@@ -5,30 +5,36 @@ The die holds four copies of the partition ``rosario_quad`` two by two about
 a vertical spine, which carries the top level's logic and its two reference
 banks. Every partition has its pins on the edge that faces the spine, and
 its pins cluster toward the die centre, where the combiner and the
-sequencer sit. The outlines below are derived from the first synthesis of
+sequencer sit. The outlines below are derived from the placed cell area of
 both levels and checked after placement by the floorplan check.
 
 Partition outline
 -----------------
 
-The partition is sized so that its cells and banks fill 63% of the core once
-scan, the clock tree and timing repair have been added. The first synthesis
-gives the cell area, and the other terms are added to it:
+The partition is sized so that its cells and banks fill 63% of the core at
+placement, which is where the floorplan check measures it, so the cell area
+is that of the placed partition after scan and the placement's repairs:
 
 ===================================================== ============
 Term                                                  Area (µm²)
 ===================================================== ============
-Synthesized cells (24,583 cells, 3,433 registers)     370,517
-Scan flops, 14.5 µm² more per register                49,830
-Clock tree and repair, 15% of the above               63,052
+Placed cells (27,468 cells, 3,081 scan flops)         420,070
 Four banks of 784.48 x 191.34 µm                      600,410
-Core at 63% utilization                               1,720,330
+Core at 63% utilization                               1,619,810
 ===================================================== ============
 
-The core is 1,396.32 x 1,232.28 µm (2,909 sites by 326 rows), which gives
-63.0%. The height was chosen together with the top's spine so that the die
-comes out at 4:3. The die and the core coincide, so the pins lie on the
-core edge.
+The partition's height is the one free choice, and it is set so that the
+die comes out at 4:3 once the spine (see below) is sized for the same
+height. With A the partition's core area, S the spine's area and h the
+partition's height, the die measures::
+
+   (2 x 20.16 + 2 x 24.96 + 2 A / h + S / (2 h + 22.68)) by (2 x 18.90 + 2 h + 22.68) µm,
+
+which is 4:3 at h = 1,193 µm. Rounded to 316 rows, the core is
+1,356.00 x 1,194.48 µm (2,825 sites by 316 rows), which gives 63.0%. The
+die and the core coincide, so the pins lie on the core edge. The clock
+tree, timing repair and hold cells then add about 5% to the cell area, so
+the routed partition is about 64% full.
 
 Banks
 ~~~~~
@@ -40,8 +46,8 @@ both banks, all on their lower edge, face one pin channel of 90.72 µm. That
 channel holds the capture registers of both banks (128 scan flops), the
 byte selects and the BIST compare, about 20,000 µm² of cells, and leaves
 room for the read buses to run east. The pairs stand 11.34 µm apart, back
-to back. The column is 958.14 µm tall, so 274.14 µm of core remain below
-it, and the logic takes the 606.8 µm wide region east of the column. The
+to back. The column is 958.14 µm tall, so 236.34 µm of core remain below
+it, and the logic takes the 566.52 µm wide region east of the column. The
 channel was first 60.48 µm wide, which overflowed global routing (run r10).
 
 A keep-out of 5 µm surrounds every bank. Rows inside it are cut and a hard
@@ -78,21 +84,20 @@ Top outline
 -----------
 
 The spine is sized so that the top's cells and the reference banks fill 62%
-of it. The top's cells are taken as placed, after scan and placement repair,
-because the first estimate from synthesis alone left the spine at 57.8%:
+of it at placement. The top's cells are taken as placed, after scan and
+placement repair:
 
 ===================================================== ============
 Term                                                  Area (µm²)
 ===================================================== ============
-Placed cells (16,415 cells after scan and repair)     398,321
-Clock tree and hold repair, 5% of the above           19,916
+Placed cells (15,920 cells after scan and repair)     380,908
 Two reference banks                                   300,205
-Spine at 62% utilization                              1,158,500
+Spine at 62% utilization                              1,098,569
 ===================================================== ============
 
-With the spine as tall as the core, this gives a width of 465.8 µm, rounded
-to 465.60 µm on the site grid. The sizes follow from the partition and a
-few fixed margins:
+With the spine as tall as the core (2,411.64 µm), this gives a width of
+455.53 µm, rounded to 455.52 µm on the site grid. The sizes follow from
+the partition and a few fixed margins:
 
 ================================ =========== ===============================
 Item                             Size (µm)   Reason
@@ -103,11 +108,14 @@ Margin, north and south          18.90       Pins and taps, on the row grid
 Vertical channels                24.96       Trunks, at most 25 µm
 Horizontal channels              22.68       Pixel and result buses, at
                                              most 25 µm
-Spine width                      465.60      62% of the spine
-Core height                      2,487.24    Two partitions and a channel
-Die                              3,348.48 x  4:3 within 0.6%, 8.45 mm²
-                                 2,525.04
+Spine width                      455.52      62% of the spine
+Core height                      2,411.64    Two partitions and a channel
+Die                              3,257.76 x  4:3 within 0.3%, 7.98 mm²
+                                 2,449.44
 ================================ =========== ===============================
+
+Because the clock tree, hold cells and the antenna diodes at the partition
+pins are added after placement, the routed spine is 66.5% full.
 
 The partitions sit at the corners of the core, SW in R0, NW in MX, SE in MY
 and NE in R180. The channels and the margins hold no cells. The rows are
@@ -201,7 +209,10 @@ Skew of the top's tree           0.30        ``-max_skew`` of the tree
 ================================ =========== ===========================
 
 The leaves drive 8 sinks at most, because the kit's fanout limit of 8 holds
-on clock nets too. The tree is built from ``sg13g2_buf_4``, ``_8`` and
+on clock nets too, and a leaf's sinks lie within 100 µm of each other.
+Without that bound the tree builder once put both reference banks, 1,627 µm
+apart, on one leaf in the middle of the spine, and their clock pins saw
+0.33 ns of slew. The tree is built from ``sg13g2_buf_4``, ``_8`` and
 ``_16`` with a ``sg13g2_buf_16`` at the root, and aims at 250 ps of slew at
 the registers. Hold into a bank rises with the slew at its clock pin, so
 the stage fails if a bank clock pin has more than 0.15 ns of slew at the

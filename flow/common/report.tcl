@@ -102,3 +102,17 @@ proc check_bank_clock_slew {} {
     error "a bank clock pin has a slew of [format %.3f $worst] ns, over the cap of $bank_clock_slew ns"
   }
 }
+
+# Legalize the cells and connect their supplies
+proc legalize {} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
+
+# Write a stage's database and DEF
+proc save_stage {out stage} {
+  write_db $out/$stage.odb
+  write_def $out/$stage.def
+  puts "$stage: wrote $out/$stage.odb"
+}

@@ -40,6 +40,33 @@ proc route_global {out} {
   }
 }
 
+# Set the signal layers and the capacity that global routing gives up on each
+proc set_signal_layers {layers adjustments} {
+  set_routing_layers -signal [join $layers -]
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Repair timing on the global routes and legalize the new cells
+proc repair_global_routes {out} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup
+  repair_hold $out
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+# Mend antenna faults with diodes and legalize them
+proc repair_antenna_faults {} {
+  global antenna_cell antenna_margin
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  legalize
+}
+
 # Refuse to route in detail while setup misses by more than the start slack
 proc check_route_start {} {
   set worst [sta::worst_slack_cmd max]
@@ -49,8 +76,10 @@ proc check_route_start {} {
   }
 }
 
-# Route in detail and count what the router's checker leaves
+# Route in detail once setup is nearly met, and count what the router's checker leaves
 proc route_detailed {out} {
+  estimate_parasitics -global_routing
+  check_route_start
   set report $out/reports/route_drc.rpt
   file delete $report
   detailed_route -output_drc $report -verbose 1
@@ -65,6 +94,15 @@ proc route_detailed {out} {
     close $channel
   }
   figure drc_violations $violations
+  check_antennas -report_file $out/reports/route_antenna.txt
+}
+
+# Time the routed level on extracted wires and save it
+proc save_routed {level out} {
+  global extraction_rules
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  report_placement $level $out route given
+  save_stage $out route
 }
 
 # Put an antenna diode beside each input of a hardened block and beside each gate that it drives

@@ -41,9 +41,9 @@ set scan_exclude {(^|[./])u_tap[./]}
 set sync_first_stage {stage1}
 
 # Partition outline
-# Banks plus the measured cells, with scan and 15% growth, fill 63% of the core.
-set quad_width 1396.32
-set quad_height 1232.28
+# The banks and the cells as placed fill 63% of the core.
+set quad_width 1356.00
+set quad_height 1194.48
 set quad_utilization 63.0
 set quad_signal_layers {Metal2 Metal5}
 set quad_pin_layer Metal3
@@ -68,7 +68,7 @@ set die_margin_x 20.16
 set die_margin_y 18.90
 set top_channel_vertical 24.96
 set top_channel_horizontal 22.68
-set spine_width 465.60
+set spine_width 455.52
 set top_utilization 62.0
 set top_aspect [expr {4.0 / 3.0}]
 set top_signal_layers {Metal2 TopMetal1}
@@ -96,6 +96,9 @@ set place_density 0.70
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# Keep each leaf cluster within 100 um. Unbounded, the tree builder put the top's two reference banks,
+# 1,627 um apart, on one leaf, and their clock pins saw 0.33 ns of slew.
+set cts_cluster_diameter 100
 set cts_buffer_distance 100
 set cts_max_slew 0.25
 set quad_max_skew 0.25

@@ -14,39 +14,17 @@ read_timing $level func
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# Route globally
-set_routing_layers -signal [join $quad_signal_layers -]
-foreach {layer adjustment} $quad_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Route globally, off Metal5 over the banks
+set_signal_layers $quad_signal_layers $quad_route_adjustments
 close_over_banks
 route_global $out
 
-# Repair timing on the global routes
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_hold $out
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+# Repair timing and antennas on the global routes
+repair_global_routes $out
+repair_antenna_faults
 
-# Repair antennas on the global routes
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Route in detail once timing is nearly met
-estimate_parasitics -global_routing
-check_route_start
+# Route in detail
 route_detailed $out
-check_antennas -report_file $out/reports/route_antenna.txt
 
 # Report on extracted wires and save
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_placement $level $out route given
-write_db $out/route.odb
-write_def $out/route.def
-puts "route: wrote $out/route.odb"
+save_routed $level $out
