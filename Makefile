@@ -8,7 +8,8 @@ include tools/tools.mk
 
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
-        views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing
+        views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
+        check-routed power-runs check-ir test-check-ir
 
 all: place-top
 
@@ -161,6 +162,35 @@ flat-timing: parasitics
 	done; \
 	test $$failed -eq 0 || { echo "flat-timing: $$failed sessions failed"; exit 1; }
 
+# Hold cells, scan wire, utilization and channels of the final databases
+check-routed: final-quad final-top
+	@failed=0; \
+	for level in rosario_quad rosario_bie; do \
+	  echo "check-routed: $$level"; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD) $(PNR) scripts/check_routed.tcl || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "check-routed: $$failed levels failed"; exit 1; }
+
+# IR drop summed over the levels, from power runs on the workload and on BIST
+POWER_RUNS := $(BUILD)/signoff/power
+power_args = -D power_run=test=$(1),seed=$(2) -D power_from=$(1)_start_ns -D power_to=$(1)_end_ns
+
+power-runs: final-quad final-top views-quad
+	@for level in rosario_quad rosario_bie; do \
+	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	    $(call power_args,workload,1) --out $(POWER_RUNS)/$${level}_workload || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	    $(call power_args,bist,2) --out $(POWER_RUNS)/$${level}_bist || exit 1; \
+	done
+
+check-ir:
+	python3 scripts/check_ir.py \
+	  --quad-workload $(POWER_RUNS)/rosario_quad_workload/report.json --quad-bist $(POWER_RUNS)/rosario_quad_bist/report.json \
+	  --top-workload $(POWER_RUNS)/rosario_bie_workload/report.json --top-bist $(POWER_RUNS)/rosario_bie_bist/report.json
+
+test-check-ir:
+	bash scripts/test_check_ir.sh
+
 # Hand-off views for chip integration, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 
@@ -189,10 +219,23 @@ ci:
 	done; \
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Full sign-off, partition first
-signoff: final-quad final-top
-	$(SIGNOFF) run signoff/rosario_quad.toml -j $(SIGNOFF_CORES) -D build=$(BUILD)
-	$(SIGNOFF) run signoff/rosario_bie.toml -j $(SIGNOFF_CORES) -D build=$(BUILD)
+# Full sign-off, partition first, then the project's own checks
+# Every step runs even after a failure, and the target fails at the end if any did.
+SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed equiv-quad equiv-top scan-sim xreset-rtl \
+                  xreset-netlist flat-timing power-runs check-ir handoff
+
+signoff: final-quad final-top views-top
+	@failed=""; \
+	for level in rosario_quad rosario_bie; do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) || failed="$$failed $$level"; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 clean:
 	rm -rf $(BUILD)/rosario_quad $(BUILD)/rosario_bie $(BUILD)/signoff
