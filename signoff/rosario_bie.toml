@@ -4,11 +4,22 @@ design = "design.json"
 
 [vars]
 build = "build"
+power_run = "test=bist,seed=2"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 
 [files]
 synth = "$build/rosario_bie/synth/rosario_bie.v"
 def = "$build/rosario_bie/final.def"
 gds = "$build/rosario_bie/final.gds"
+
+# Power on the BIST run
+# March C- on every bank draws more than the workload, so it sets the IR drop; the workload is run with
+# -D power_run=test=workload,seed=1 -D power_from=workload_start_ns -D power_to=workload_end_ns.
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Modes: the SDC reads the mode from its variable
 [[mode]]
@@ -62,18 +73,17 @@ what = "latch"
 names = ["*lockup*"]
 reason = "a top segment has a lockup latch (sg13g2_dllrq_1) where its apb_clk flops hand over to clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "only 32-bit accesses are decoded, so the byte address is not read; the APB slave takes an access on apb_sel in either phase, because an access whose setup edge falls before the APB reset releases is first seen in its access phase"
+
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func", "bist"]
 reason = "each reset asserts at once and is released through bie_reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n", "tap_trst_n"]
-modes = ["shift", "capture"]
-reason = "in the scan modes every bie_reset_sync passes its reset straight through, and case analysis holds the resets inactive"
 
 [[crossing]]
 scheme = "synchroniser"

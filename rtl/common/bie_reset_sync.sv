@@ -1,5 +1,7 @@
 // Reset synchronizer with test bypass
 
+// Keep the bypass as written, because synthesis would otherwise gate every register's reset with the raw reset.
+(* dont_touch = "true" *)
 module bie_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -21,6 +23,12 @@ module bie_reset_sync (
   end
 
   // Pass the reset port straight through in test mode, so the tester controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The bypass is a kit multiplexer, so that the raw reset reaches the registers through its select alone.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
