@@ -25,7 +25,19 @@ r11  uncommitted rosario_bie   global     \-       \-       \-       2,424    \-
 r11  fa19e18     rosario_bie   final      +0.020   0.000    +0.084   0        0     442,724    ``r11_top_route``
 r12  fb776c6     rosario_quad  final      +0.538   0.000    +0.015   0        0     438,352    ``r12_first_green_flow``
 r12  fb776c6     rosario_bie   final      +0.650   0.000    +0.073   0        0     420,478    ``r12_first_green_flow``
+r13  fb776c6     whole chip    flat       +0.398   0.000    -0.006   \-       \-    \-         ``r13_flat_timing``
+r14  uncommitted rosario_quad  placement  +0.222   0.000    -0.431   \-       \-    419,747    ``r14_outline_rederived``
+r14  uncommitted rosario_quad  final      +0.523   0.000    +0.042   0        0     439,930    ``r14_outline_rederived``
+r14  uncommitted rosario_bie   placement  +0.322   0.000    -0.579   \-       \-    381,236    ``r14_outline_rederived``
+r14  uncommitted rosario_bie   final      +0.662   0.000    +0.035   0        0     430,292    ``r14_outline_rederived``
+r15  uncommitted both          final      as r14   as r14   as r14   as r14   0     as r14     ``r15_shared_flow_steps``
+r20  fb776c6     rosario_quad  sign-off   +0.504   0.000    -0.029   0        0     438,352    ``r20_first_whole_signoff``
+r20  fb776c6     rosario_bie   sign-off   +0.559   0.000    +0.069   0        0     420,478    ``r20_first_whole_signoff``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
-placement are expected.
+placement are expected. The flat and sign-off rows give setup at the slow
+corner and hold at the fast corner over all four modes, on extracted wires;
+their DRC column is that of the router's checker on the layout they read.
+r14 and r15 ran the committed sources of 0777e2a with the flow changes that
+1c697e3 then committed.
