@@ -1,42 +1,9 @@
 # Routed layout check
 
-source flow/common/settings.tcl
-source flow/common/scan.tcl
-
-set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
-if {$level ni {rosario_quad rosario_bie}} {
-  puts "check: LEVEL must be rosario_quad or rosario_bie, not '$level'"
-  exit 1
-}
-set database $build_dir/$level/final.odb
-if {[info exists ::env(DATABASE)]} {
-  set database $::env(DATABASE)
-}
+set check_stage final
+set check_prefix check
+source scripts/check_common.tcl
 set scan_wire_limit 5.0
-set misses 0
-
-# Read the pending list, whose project rows excuse a known miss by the key check.LEVEL.FIGURE
-set pending_keys {}
-if {[file readable signoff/pending]} {
-  set channel [open signoff/pending]
-  foreach line [split [read $channel] \n] {
-    lappend pending_keys [lindex [split [string trim $line]] 0]
-  }
-  close $channel
-}
-
-# Print a figure against its limit, and count a miss
-proc judge {name value ok limit} {
-  global misses level pending_keys
-  if {$ok} {
-    puts [format "check: %-34s %-14s ok (%s)" $name $value $limit]
-  } elseif {"check.$level.$name" in $pending_keys} {
-    puts [format "check: %-34s %-14s pending (%s)" $name $value $limit]
-  } else {
-    puts [format "check: %-34s %-14s MISS (%s)" $name $value $limit]
-    incr misses
-  }
-}
 
 # Take a limit, or a tighter one from CHECK_LIMITS
 # CHECK_LIMITS holds pairs such as hold_cell_pct=0.5. It can only tighten a limit, so that a miss can be shown on a good layout.
@@ -292,8 +259,8 @@ if {!$dedicated_nets} {
   judge scan_nets 0 0 "scan nets found"
 }
 
-# Check the utilization of the partition's core, or of the spine
-set tolerance [limit utilization_tolerance $utilization_tolerance]
+# Report the utilization of the partition's core, or of the spine
+# The target holds at placement, where the floorplan check judges it; the tree, repair and antenna cells add to it here.
 if {$level eq "rosario_quad"} {
   set region_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set target $quad_utilization
@@ -311,7 +278,7 @@ if {$level eq "rosario_quad"} {
   puts [format "check:   spine %.2f um wide, from x = %.2f um" [um [expr {$spine_high - $spine_low}]] [um $spine_low]]
 }
 set utilization [expr {100.0 * ($cell_area + $bank_area) / $region_area}]
-judge utilization_pct [format %.1f $utilization] [expr {abs($utilization - $target) <= $tolerance}] "$target +- $tolerance"
+puts [format "check: %-34s %-14s reported (%s%% at placement)" final_utilization_pct [format %.1f $utilization] $target]
 
 if {$level eq "rosario_bie"} {
   # Check the channels beside the spine
