@@ -134,6 +134,13 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $foreign_cloc
 # Hold does not apply between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to $foreign_clocks
 
+# Scan enable in the flow mode
+# scan_en switches only while the clocks stand still, and shift mode times it against apb_clk as one clock with clk,
+# so the flow mode lifts the one-period bound toward the APB and TAP clocks that would have repair chase it.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks {apb_clk tap_tck}]
+}
+
 # APB receivers in shift mode
 # scan_en holds every scan flop on its scan input in shift mode, so the APB data reaching the core receivers' D pins is never taken.
 # Their hold checks against the later core clock are dropped there, while the scan inputs behind the lockup latch keep theirs.

@@ -59,11 +59,16 @@ Pins
 
 All 564 signal pins lie on the east edge on Metal3, two tracks (0.84 µm)
 apart, grouped by bus with a gap of 4.2 µm between groups. They start at
-the north end, in this order: ``prj_``, ``cof_``, ``edg_out_``, ``edg_in_``,
-``seq_``, ``clk``, ``rst_n``, ``ref_``, ``run_``, ``wr_``, ``bist_``,
-``cfg_`` and ``scan_``. The row spans 530.5 µm. Because every copy is
+the north end, in this order: ``scan_``, ``prj_``, ``cof_``, ``edg_out_``,
+``edg_in_``, ``seq_``, ``clk``, ``rst_n``, ``ref_``, ``run_``, ``wr_``,
+``bist_`` and ``cfg_``. The row spans 530.5 µm. Because every copy is
 turned so that the north end of its east edge lies at the die centre, the
 widest buses meet the combiner over the shortest wires.
+
+The 17 scan pins come first because the chains pass from SW to NW and from
+NE to SE, and those copies face each other across a horizontal channel.
+With the scan pins at the north end, each of these hops crosses only the
+22.68 µm channel. At the far end of the row they ran about 1.1 mm.
 
 Grid
 ~~~~
@@ -173,15 +178,37 @@ Every flop outside the TAP is swapped for its scan twin after the
 floorplan. The chains are stitched after global placement, by location:
 
 * In the partition, the flops are cut into eight bands of equal count from
-  south to north. Each band is walked in an even number of stripes, so its
-  chain starts and ends at the east edge, and it ends in a lockup latch
-  (``sg13g2_dllrq_1``, ``RESET_B`` tied high) that drives ``scan_out``.
+  south to north. Each band ends in a lockup latch (``sg13g2_dllrq_1``,
+  ``RESET_B`` tied high) that is placed beside its ``scan_out`` pin and
+  takes ``clk`` ahead of every clock gate. The wire back from a distant
+  band then lies ahead of the latch, where it has the whole cycle. Beside
+  the last flop, that wire fell into the half cycle that the latch leaves
+  to the next partition, and the crossing from NW to NE missed setup by
+  0.07 ns in the func, capture and bist modes.
 * At the top, each chain runs from ``scan_in`` through SW, NW, NE and SE
   and then through one segment of the spine. The segment takes the flops
   on ``apb_clk`` and other clocks first, with a lockup latch at each clock
   change. It ends on the ``clk`` flop closest to its ``scan_out`` pin,
   which is moved beside that pin before legalization. A synchronizer's
-  first stage never ends a chain.
+  first stage never ends a chain. The spine's ``clk`` flops are cut into
+  bands from the south, so the chain that takes the ``apb_clk`` flops
+  beside the south pins also takes the southmost band.
+
+Each band is walked as a serpentine, and the stitcher chooses its form
+from the placement. It tries stripes across either axis, from either end,
+in any number down to four flops a stripe, and keeps the one with the
+shortest Manhattan length from the band's entry to its exit. In the
+partition these are the chain's two pins, and at the top the last
+partition's ``scan_out`` pin and the segment's end flop. The stitch log
+gives the form and the length of each chain. The scan nets must stay
+under 5% of the routed wire at each level, which ``make check-routed``
+measures.
+
+Timing-driven placement buffers the ties that hold ``scan_out`` low in the
+RTL and the scan nets that the RTL runs between the partitions. When the
+stitcher rewires such a net, it removes every cell that fed only the old
+connection and every repeater that it fed. Every stage that saves a
+database fails on a cell input that nothing drives.
 
 Clock tree
 ----------
@@ -220,10 +247,8 @@ slow corner.
 
 Once the tree stands, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the tree's
-mean arrival, and setup and then hold are repaired. Hold is repaired at
-the slow and fast corners together with a margin of 0.1 ns, which covers
-the gap between estimated and extracted wires into the banks. The stage
-fails if the hold cells come to 2% of the cell area or more.
+mean arrival, and setup and then hold are repaired at the slow and fast
+corners together. The margins are described under Timing repair below.
 
 You check the tree with ``make check-clocks``, which runs
 ``scripts/check_clocks.tcl`` on each level's ``cts.odb`` (or on the
@@ -266,12 +291,79 @@ the partition's abstract has no antenna values, so a diode is placed beside
 each partition input and beside each gate that a partition output drives,
 before global routing.
 
+After detailed routing, a timing ECO stage (``make eco-quad`` and
+``make eco-top``) times the routed database on extracted wires and repairs
+what is left, as described below. It writes ``eco.odb``, which the final
+stage reads.
+
 The final stage fills the rows with ``sg13g2_fill_1`` to ``_8`` only,
 because decap cells break the kit's rule M1.b. It writes the final database,
 DEF and netlist, and merges the DEF with the cells' and banks' GDS (and at
 the top with the partition's GDS) in KLayout. The partition's LEF and
 Liberty views are written from its final database with extracted wires, one
 corner in each session, and the top is built on them.
+
+Timing repair
+-------------
+
+Wire model
+~~~~~~~~~~
+
+Every stage estimates and extracts its wires the way sign-off does. The
+kit's wire values for estimates set the cut resistance of Via1 to Via4 to
+2 Ω, a tenth of the technology LEF's 20 Ω (4.0 and 2.2 Ω on the top
+vias). The flow takes the LEF's values for the estimates and writes them
+into the database, because extraction reads them from there. The kit's
+extraction rules are nominal, and sign-off scales the extracted
+capacitance to 1.12 times at the slow corner and 0.88 times at the fast
+one. The flow scales the estimates' capacitance by the same factors at each
+corner, and after routing it writes the extracted SPEF once and reads a
+copy for each corner with its capacitance unit scaled. Setup is therefore
+judged on the slow corner's wires and hold on the fast corner's.
+
+Modes
+~~~~~
+
+The stages that place and repair (placement, clock tree, routing and the
+ECO) read the constraints in the ``flow`` mode, which is ``func`` with
+``scan_en`` free. The repairs then see the shift paths through ``SCD`` and
+``SCE`` too. The final reports and the views stay in ``func``. At the top,
+the flow also lifts the one-period bound between ``clk`` and the
+asynchronous clocks off ``scan_en``, because shift mode times ``scan_en``
+against ``apb_clk`` as one clock with ``clk``.
+
+With ``scan_en`` free, ``buffer_ports`` would skip it, because
+timing-driven placement has already split its net among buffers. The
+placement stage therefore puts one ``sg13g2_buf_4`` between the port and
+all its loads, and the repair builds the scan-enable tree from that buffer.
+The placement and final stages fail unless the port drives exactly one
+buffer and no net of the tree exceeds the kit's fanout limit of 8.
+
+Hold margins
+~~~~~~~~~~~~
+
+Before routing, hold is repaired with a margin just under zero, which
+stops the repair from padding paths that already meet hold. With a margin
+of 0.1 ns everywhere, the top's hold cells had reached 2.44 to 2.58% of the
+cell area, mostly on scan paths between the result queue's entries and at
+the combiner's inputs. The banks' data, address and control pins get an
+extra 0.10 ns, applied as hold uncertainty on the banks' clock pins during
+the repair. On the partition's routed database, the hold slack at the bank
+pins estimated from the placement was up to 0.13 ns (95th percentile)
+better than the extracted slack, and from the global routes up to 0.07 ns,
+so the margin covers the placement estimate at the clock tree stage and
+leaves room on the global routes.
+
+The ECO stage extracts the routed database and repairs load and slew,
+because a hold cell added on the global routes can drive more wire than
+its limit. It repairs setup if that fails, and then hold with the same
+margin just under zero and 0.02 ns at the bank pins, where sign-off had
+found the last misses. It legalizes the
+new cells, removes the wires of every net whose pins were added, moved or
+resized, and routes them again in one incremental global and detailed
+route. Every repair stage fails if the hold cells that it adds come to 2%
+of the cell area or more, and the ECO stage also fails on any router
+violation.
 
 Results at placement
 --------------------

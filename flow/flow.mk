@@ -39,7 +39,8 @@ floorplan-quad: synth-quad $(QUAD)/floorplan.stamp
 place-quad: floorplan-quad $(QUAD)/place.stamp
 cts-quad: place-quad $(QUAD)/cts.stamp
 route-quad: cts-quad $(QUAD)/route.stamp
-final-quad: route-quad $(QUAD)/final.stamp
+eco-quad: route-quad $(QUAD)/eco.stamp
+final-quad: eco-quad $(QUAD)/final.stamp
 views-quad: final-quad $(QUAD)/views.stamp
 
 $(QUAD)/floorplan.stamp: FORCE
@@ -54,8 +55,11 @@ $(QUAD)/cts.stamp: FORCE
 $(QUAD)/route.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD)/cts.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/route.tcl,$(QUAD)/route.odb,route-quad,$(QUAD)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/route.tcl)
 
+$(QUAD)/eco.stamp: FORCE
+	$(call flow_stage,$@,$(QUAD)/route.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/eco.tcl,$(QUAD)/eco.odb,eco-quad,$(QUAD)/eco.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/eco.tcl)
+
 $(QUAD)/final.stamp: FORCE
-	$(call flow_stage,$@,$(QUAD)/route.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/final.tcl $(GDS_MERGE_SCRIPT),$(QUAD)/final.gds,final-quad,$(QUAD)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/final.tcl && $(call merge_gds,rosario_quad,$(QUAD)))
+	$(call flow_stage,$@,$(QUAD)/eco.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/final.tcl $(GDS_MERGE_SCRIPT),$(QUAD)/final.gds,final-quad,$(QUAD)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/final.tcl && $(call merge_gds,rosario_quad,$(QUAD)))
 
 # Write each corner's timing view in a session of its own
 $(QUAD)/views.stamp: FORCE
@@ -66,7 +70,8 @@ floorplan-top: synth-top views-quad $(TOP)/floorplan.stamp
 place-top: floorplan-top $(TOP)/place.stamp
 cts-top: place-top $(TOP)/cts.stamp
 route-top: cts-top $(TOP)/route.stamp
-final-top: route-top $(TOP)/final.stamp
+eco-top: route-top $(TOP)/eco.stamp
+final-top: eco-top $(TOP)/final.stamp
 
 $(TOP)/floorplan.stamp: FORCE
 	$(call flow_stage,$@,$(TOP_NETLIST) $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/floorplan.tcl,$(TOP)/floorplan.odb,floorplan-top,$(TOP)/floorplan.log,BUILD_DIR=$(BUILD) NETLIST=$(TOP_NETLIST) $(PNR) flow/top/floorplan.tcl)
@@ -80,8 +85,11 @@ $(TOP)/cts.stamp: FORCE
 $(TOP)/route.stamp: FORCE
 	$(call flow_stage,$@,$(TOP)/cts.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/route.tcl,$(TOP)/route.odb,route-top,$(TOP)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/route.tcl)
 
+$(TOP)/eco.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/route.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/eco.tcl,$(TOP)/eco.odb,eco-top,$(TOP)/eco.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/eco.tcl)
+
 $(TOP)/final.stamp: FORCE
-	$(call flow_stage,$@,$(TOP)/route.odb $(QUAD_VIEWS) $(QUAD)/final.gds constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/final.tcl $(GDS_MERGE_SCRIPT),$(TOP)/final.gds,final-top,$(TOP)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/final.tcl && $(call merge_gds,rosario_bie,$(TOP),$(QUAD)/views/rosario_quad.lef,$(QUAD)/final.gds))
+	$(call flow_stage,$@,$(TOP)/eco.odb $(QUAD_VIEWS) $(QUAD)/final.gds constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/final.tcl $(GDS_MERGE_SCRIPT),$(TOP)/final.gds,final-top,$(TOP)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/final.tcl && $(call merge_gds,rosario_bie,$(TOP),$(QUAD)/views/rosario_quad.lef,$(QUAD)/final.gds))
 
 # Clock insertion delay and skew after the tree
 check-clocks: cts-quad cts-top
@@ -94,5 +102,5 @@ check-clocks: cts-quad cts-top
 picture-top: place-top
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -exit -no_init -no_splash -threads 4 flow/common/picture.tcl
 
-.PHONY: floorplan-quad place-quad cts-quad route-quad final-quad views-quad floorplan-top place-top cts-top route-top \
-  final-top check-clocks picture-top
+.PHONY: floorplan-quad place-quad cts-quad route-quad eco-quad final-quad views-quad floorplan-top place-top cts-top \
+  route-top eco-top final-top check-clocks picture-top

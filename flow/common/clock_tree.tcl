@@ -16,11 +16,12 @@ proc build_clock_tree {out max_skew} {
 # Repair setup, then hold, against the built tree
 # The constraints are read again first, so that the port budgets follow the tree.
 proc repair_after_tree {level out} {
+  global hold_margin bank_hold_margin
   set ::clock_tree_built 1
-  read_timing $level func
+  read_timing $level flow
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_design
   repair_timing -setup
-  repair_hold $out
+  repair_hold $out $hold_margin $bank_hold_margin
 }

@@ -73,17 +73,118 @@ proc report_clock_tree {out stage} {
   figure clock_buffers $buffers
 }
 
-# Repair hold and keep its cells under their share of the cell area
-proc repair_hold {out} {
-  global hold_margin hold_buffer_limit
+# Read a clock's hold uncertainty from the constraints as the timer holds them
+proc clock_hold_uncertainty {out clock} {
+  set sdc $out/reports/uncertainty.sdc
+  file mkdir $out/reports
+  write_sdc -no_timestamp $sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  file delete $sdc
+  if {![regexp -line "^set_clock_uncertainty -hold (\\S+) $clock\$" $text -> uncertainty]} {
+    error "the constraints give $clock no hold uncertainty"
+  }
+  return $uncertainty
+}
+
+# Repair hold with a wider margin at the banks, and keep the added cells under their share of the cell area
+# The banks' margin goes on as hold uncertainty at their clock pins, which replaces the clock's own there, and comes off
+# again after the repair.
+proc repair_hold {out margin bank_margin} {
+  global hold_buffer_limit bank_master
+  set bank_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      lappend bank_clocks [$inst getName]/A_CLK [$inst getName]/A_BIST_CLK
+    }
+  }
+  set bank_clocks [get_pins $bank_clocks]
+  if {$bank_margin > 0} {
+    set_clock_uncertainty -hold [expr {[clock_hold_uncertainty $out clk] + $bank_margin}] $bank_clocks
+  }
+
   set before [lindex [cell_areas] 1]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $margin
   set added [expr {[lindex [cell_areas] 1] - $before}]
   set share [expr {100.0 * $added / [lindex [cell_areas] 1]}]
+  if {$bank_margin > 0} {
+    unset_clock_uncertainty -hold $bank_clocks
+  }
   figure hold_cell_area_um2 [format %.0f $added]
   figure hold_cell_pct [format %.2f $share]
   if {$share >= $hold_buffer_limit} {
     error "hold repair added [format %.2f $share]% of the cell area, over $hold_buffer_limit%"
+  }
+}
+
+# Put one buffer between an input port and all its loads
+# buffer_ports leaves out a port whose net timing-driven placement has already split among buffers, as it does scan_en's
+# once scan_en is free.
+proc buffer_port_alone {name cell} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 1} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name ${name}_port_buffer -net_name ${name}_port
+    puts "place: buffered $name ahead of its $loads loads"
+  }
+}
+
+# Check that scan_en drives one buffer, and that a tree of buffers and inverters within the fanout limit is built from it
+proc check_scan_enable {max_fanout} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[[lindex $loads 0] getMaster] getName]]} {
+    error "scan_en drives [llength $loads] cells, not one buffer: [lmap inst [lrange $loads 0 4] {$inst getName}]"
+  }
+  set buffers 0
+  set sinks 0
+  set widest 0
+  set front $loads
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      incr buffers
+      set fanout 0
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} {
+            continue
+          }
+          incr fanout
+          if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+            lappend next $load
+          } else {
+            incr sinks
+          }
+        }
+      }
+      set widest [expr {max($widest, $fanout)}]
+    }
+    set front $next
+  }
+  figure scan_enable_buffers $buffers
+  figure scan_enable_sinks $sinks
+  figure scan_enable_fanout $widest
+  if {$widest > $max_fanout} {
+    error "a buffer of the scan_en tree drives $widest loads, over the limit of $max_fanout"
   }
 }
 
@@ -110,8 +211,45 @@ proc legalize {} {
   global_connect
 }
 
+# Stop on a cell input that nothing drives
+proc check_undriven_inputs {} {
+  set undriven {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driven 0
+      if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driven 1
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] in {INPUT INOUT}} {
+            set driven 1
+          }
+        }
+      }
+      if {!$driven} {
+        lappend undriven [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  figure undriven_inputs [llength $undriven]
+  if {[llength $undriven]} {
+    error "[llength $undriven] cell inputs are undriven: [lrange $undriven 0 9]"
+  }
+}
+
 # Write a stage's database and DEF
 proc save_stage {out stage} {
+  check_undriven_inputs
   write_db $out/$stage.odb
   write_def $out/$stage.def
   puts "$stage: wrote $out/$stage.odb"

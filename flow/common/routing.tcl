@@ -50,10 +50,11 @@ proc set_signal_layers {layers adjustments} {
 
 # Repair timing on the global routes and legalize the new cells
 proc repair_global_routes {out} {
+  global hold_margin bank_hold_margin
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup
-  repair_hold $out
+  repair_hold $out $hold_margin $bank_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
@@ -69,18 +70,20 @@ proc repair_antenna_faults {} {
 
 # Refuse to route in detail while setup misses by more than the start slack
 proc check_route_start {} {
-  set worst [sta::worst_slack_cmd max]
-  figure global_route_wns_ns [sta::format_time $worst 3]
+  set worst [sta::format_time [sta::worst_slack_cmd max] 3]
+  figure global_route_wns_ns $worst
   if {$worst < $::route_start_slack} {
-    error "setup misses by [sta::format_time $worst 3] ns at global route, so detailed routing does not start"
+    error "setup misses by $worst ns at global route, so detailed routing does not start"
   }
 }
 
 # Route in detail once setup is nearly met, and count what the router's checker leaves
-proc route_detailed {out} {
-  estimate_parasitics -global_routing
-  check_route_start
-  set report $out/reports/route_drc.rpt
+proc route_detailed {out {stage route}} {
+  if {$stage eq "route"} {
+    estimate_parasitics -global_routing
+    check_route_start
+  }
+  set report $out/reports/${stage}_drc.rpt
   file delete $report
   detailed_route -output_drc $report -verbose 1
   set violations 0
@@ -94,15 +97,16 @@ proc route_detailed {out} {
     close $channel
   }
   figure drc_violations $violations
-  check_antennas -report_file $out/reports/route_antenna.txt
+  check_antennas -report_file $out/reports/${stage}_antenna.txt
+  return $violations
 }
 
-# Time the routed level on extracted wires and save it
+# Save the routed level, then time it on extracted wires
+# Extraction drops the router's patches from the database, so the database is written first.
 proc save_routed {level out} {
-  global extraction_rules
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
-  report_placement $level $out route given
   save_stage $out route
+  extract_corners $out/spef/route
+  report_placement $level $out route given
 }
 
 # Put an antenna diode beside each input of a hardened block and beside each gate that it drives
@@ -141,4 +145,79 @@ proc protect_block_pins {block_master} {
     $diode setPlacementStatus PLACED
   }
   figure block_antenna_cells $count
+}
+
+# Note each cell's master and place, and each net's pins
+proc layout_snapshot {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return [list $cells $nets]
+}
+
+# List the signal nets whose pins changed, moved or were resized since a snapshot
+proc touched_nets {snapshot} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne $pins} {
+      dict set touched [$net getName] $net
+    }
+  }
+  return [dict values $touched]
+}
+
+# Repair what the routed wires leave, and route the nets that the repair touched
+# Load and slew come first, because hold cells added on the global routes can drive more wire than their limit.
+# The global router takes the edits as one incremental session, and the touched nets lose their wires so that the
+# detailed router draws them anew around the rest.
+proc repair_routed {out} {
+  global hold_margin eco_bank_hold_margin
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_design
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup
+  }
+  repair_hold $out $hold_margin $eco_bank_hold_margin
+  detailed_placement
+  check_placement -verbose
+  set touched [touched_nets $snapshot]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  figure eco_nets [llength $touched]
+  if {[llength $touched] && [route_detailed $out eco] > 0} {
+    error "the ECO's detailed route leaves router violations, listed in $out/reports/eco_drc.rpt"
+  }
 }

@@ -98,6 +98,42 @@ proc serpentine {items stripes axis from_high} {
   return $ordered
 }
 
+# Measure a chain's Manhattan length through its items, from an entry point to an exit point
+proc chain_length {items entry exit} {
+  lassign $entry x y
+  set length 0
+  foreach item [concat $items [list [list {} {*}$exit]]] {
+    lassign $item -> next_x next_y
+    set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  return $length
+}
+
+# Order a band's flops in the serpentine that gives the shortest chain from the entry to the exit
+# Stripes along either axis and from either end are tried, up to stripes of four flops.
+proc shortest_serpentine {items entry exit} {
+  set best {}
+  set best_length Inf
+  set best_form ""
+  set most [expr {max(1, min(64, [llength $items] / 4))}]
+  foreach axis {x y} {
+    for {set stripes 1} {$stripes <= $most} {incr stripes} {
+      foreach from_high {0 1} {
+        set order [serpentine $items $stripes $axis $from_high]
+        set length [chain_length $order $entry $exit]
+        if {$length < $best_length} {
+          set best $order
+          set best_length $length
+          set best_form "$stripes stripes along $axis"
+        }
+      }
+    }
+  }
+  return [list $best $best_form]
+}
+
 # Split a list into parts whose lengths differ by one at most
 proc split_even {items parts} {
   set count [llength $items]
@@ -119,38 +155,85 @@ proc scan_output_net {inst} {
   return $net
 }
 
-# Remove the tie that holds an output port low in the RTL
-proc remove_port_tie {net} {
-  set block [ord::get_db_block]
+# Tell whether a net has a driver, and whether it has a load
+proc net_driven {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+    if {[$iterm isOutputSignal]} {
+      return 1
     }
-    set driver [$iterm getInst]
-    set inputs {}
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        lappend inputs [$pin getNet]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_loaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Remove the cells that a rewired net leaves dead, and the net once it is empty
+# Timing-driven placement buffers the RTL's ties on scan_out and the scan nets between partitions, so the cells that fed
+# only the old connection are removed back to a net with other loads, and the repeaters that it fed on to a net with another driver.
+proc remove_dead_cone {net} {
+  if {![net_loaded $net]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
       }
-    }
-    odb::dbInst_destroy $driver
-    foreach input $inputs {
-      set loads 0
-      set ties {}
-      foreach pin [$input getITerms] {
-        if {[$pin isOutputSignal]} {
-          lappend ties [$pin getInst]
-        } else {
-          incr loads
+      set driver [$iterm getInst]
+      set inputs {}
+      set dead 1
+      foreach pin [$driver getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL"} {
+          continue
+        }
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin_net
+        } elseif {[$pin isOutputSignal] && $pin_net ne $net && [net_loaded $pin_net]} {
+          set dead 0
         }
       }
-      if {$loads == 0 && ![llength [$input getBTerms]]} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
+      if {$dead} {
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+          remove_dead_cone $input
         }
-        odb::dbNet_destroy $input
       }
     }
+  } elseif {![net_driven $net]} {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+        continue
+      }
+      set outputs {}
+      foreach pin [$load getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend outputs [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $load
+      foreach output $outputs {
+        remove_dead_cone $output
+      }
+    }
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
   }
 }
 
@@ -199,12 +282,9 @@ proc port_centre {name} {
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
-  remove_port_tie $old
   $bterm disconnect
   $bterm connect $net
-  if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-    odb::dbNet_destroy $old
-  }
+  remove_dead_cone $old
 }
 
 # List the scan flops with their centres in database units
@@ -229,7 +309,10 @@ proc write_chain_file {file lengths} {
 }
 
 # Stitch the partition's chains by location
-# Each band of flops runs west from its pins and back, and ends in a lockup latch on scan_out.
+# Each band of flops runs from its scan_in pin and back to its scan_out pin, and ends in a lockup latch on scan_out.
+# The latch stands beside the pin, so that the wire back from a distant band lies in the full cycle ahead of the latch
+# and not in the half cycle that the latch leaves to the next partition. It takes clk ahead of every clock gate, so that
+# the tree reaches it from a leaf near the pins.
 proc stitch_partition {chain_file} {
   global scan_chains
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -238,17 +321,18 @@ proc stitch_partition {chain_file} {
   set lengths {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lindex $bands $chain]
-    set height [expr {([lindex $band end 2] - [lindex $band 0 2]) / double($dbu)}]
-    set stripes [expr {max(2, 2 * int(round($height / 60.0)))}]
-    set order [lmap item [serpentine $band $stripes x 1] {lindex $item 0}]
+    set entry [port_centre "scan_in\[$chain\]"]
+    set exit [port_centre "scan_out\[$chain\]"]
+    lassign [shortest_serpentine $band $entry $exit] ordered form
+    set order [lmap item $ordered {lindex $item 0}]
 
     set net [link_scan_flops [port_net "scan_in\[$chain\]"] $order]
-    set last [lindex $order end]
-    set clock_net [[$last findITerm CLK] getNet]
-    set latch_net [add_lockup scan_lockup_$chain $net $clock_net [$last getLocation]]
+    set near [list [expr {[lindex $exit 0] - 20 * $dbu}] [lindex $exit 1]]
+    set latch_net [add_lockup scan_lockup_$chain $net [port_net clk] $near]
     drive_port "scan_out\[$chain\]" $latch_net
     lappend lengths $chain [llength $order]
-    puts "scan: chain $chain has [llength $order] flops in $stripes stripes"
+    puts [format "scan: chain %d has %d flops in %s, %.0f um from pin to pin" $chain [llength $order] $form \
+      [expr {[chain_length $ordered $entry $exit] / double($dbu)}]]
   }
   write_chain_file $chain_file $lengths
 }
@@ -305,11 +389,16 @@ proc stitch_top {chain_file partitions} {
     $end setLocation [expr {int($x)}] [expr {int($y)}]
   }
 
-  # Share out the flops, other clocks first
+  # Share out the flops, other clocks first, and the clk flops in bands from the south
+  # The other clocks' flops stand beside the south pins, so the chain that takes them also takes the southmost band.
+  # Each band is walked from the last partition's scan_out pin to the segment's end flop.
+  set dbu [$block getDbUnitsPerMicron]
+  set last_partition [$block findInst [lindex $partitions end]]
   set sizes [lmap part [split_even [lrepeat $total x] $scan_chains] {llength $part}]
   set other [lsort -index 3 [serpentine $other 2 x 0]]
-  set core [lsort -real -decreasing -index 2 $core]
+  set core [lsort -real -index 2 $core]
   set segments {}
+  set chain 0
   foreach size $sizes {
     set take_other [expr {min([llength $other], $size - 1)}]
     set part [lrange $other 0 [expr {$take_other - 1}]]
@@ -317,7 +406,18 @@ proc stitch_top {chain_file partitions} {
     set take_core [expr {$size - 1 - $take_other}]
     set band [lrange $core 0 [expr {$take_core - 1}]]
     set core [lrange $core $take_core end]
-    lappend segments [list $part [serpentine $band 2 x 0]]
+    if {[llength $part]} {
+      set entry [lrange [lindex $part end] 1 2]
+    } else {
+      set box [[$last_partition findITerm "scan_out\[$chain\]"] getBBox]
+      set entry [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set exit [inst_centre [lindex $ends $chain]]
+    lassign [shortest_serpentine $band $entry $exit] ordered form
+    lappend segments [list $part $ordered]
+    puts [format "scan: segment %d walks %d clk flops in %s, %.0f um" $chain [llength $band] $form \
+      [expr {[chain_length $ordered $entry $exit] / double($dbu)}]]
+    incr chain
   }
 
   set lengths {}
@@ -328,13 +428,14 @@ proc stitch_top {chain_file partitions} {
       set inst [$block findInst $partition]
       set scan_in [$inst findITerm "scan_in\[$chain\]"]
       set scan_out [$inst findITerm "scan_out\[$chain\]"]
-      $scan_in disconnect
-      $scan_in connect $net
-      set old [$scan_out getNet]
-      if {$old ne "NULL"} {
-        $scan_out disconnect
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-          odb::dbNet_destroy $old
+      foreach {pin new} [list $scan_in $net $scan_out ""] {
+        set old [$pin getNet]
+        $pin disconnect
+        if {$new ne ""} {
+          $pin connect $new
+        }
+        if {$old ne "NULL"} {
+          remove_dead_cone $old
         }
       }
       set net [odb::dbNet_create $block scan_chain_${chain}_$partition]

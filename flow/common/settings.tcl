@@ -11,6 +11,8 @@ set corner_libs [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/${bank_master}_slow_1p08V_125C.lib] \
   typ  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform_dir/lib/${bank_master}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib]]
+# The kit's extraction rules are nominal, and sign-off scales the wire capacitance by these factors at each corner.
+set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
 # Build folders
 set build_dir build
@@ -90,12 +92,15 @@ set utilization_tolerance 3.0
 
 # Placement
 set place_density 0.70
+set scan_enable_buffer sg13g2_buf_4
+
+# The kit's fanout limit, which holds on clock nets too
+set kit_max_fanout 8
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
+set cts_cluster_size $kit_max_fanout
 # Keep each leaf cluster within 100 um. Unbounded, the tree builder put the top's two reference banks,
 # 1,627 um apart, on one leaf, and their clock pins saw 0.33 ns of slew.
 set cts_cluster_diameter 100
@@ -105,10 +110,17 @@ set quad_max_skew 0.25
 set top_max_skew 0.30
 set bank_clock_slew 0.15
 
-# Timing repair after the tree
-# Hold into the banks is over 1 ns at the slow corner, and the margin covers the gap to extracted wires.
-set hold_margin 0.10
+# Timing repair after the tree and on the global routes
+# Hold into the banks is over 1 ns at the slow corner, and their data pins keep a margin for the gap between estimated and
+# extracted wires. Elsewhere the margin lies just under 0, which stops the repair from padding paths that meet hold,
+# and the repair on the routed wires mends what is left.
+set hold_margin -0.001
+set bank_hold_margin 0.10
 set hold_buffer_limit 2.0
+
+# Timing repair on the routed wires
+# The flow's extraction is sign-off's, and the banks' data pins, where sign-off found hold misses, keep a small margin.
+set eco_bank_hold_margin 0.02
 
 # Routing
 # Metal2 carries the pin access of every row, so it gives up the most capacity in the partition.

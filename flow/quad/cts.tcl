@@ -9,7 +9,7 @@ set out $build_dir/$level
 # Read the placed partition at the slow and fast corners
 read_kit $level {slow fast}
 read_db $out/place.odb
-read_timing $level func
+read_timing $level flow
 set_dont_use $dont_use_cells
 
 # Build the tree

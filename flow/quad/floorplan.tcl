@@ -74,8 +74,9 @@ set strip [odb::dbBlockage_create $block $column_east $column_south \
 $strip setMaxDensity $bank_side_density
 
 # Place the pins on the east edge, grouped by bus from the north end
-# The north end of the east edge lies toward the die centre in every orientation that the top uses.
-set groups {prj_ cof_ edg_out_ edg_in_ seq_ clk rst_n ref_ run_ wr_ bist_ cfg_ scan_}
+# The north end of the east edge lies toward the die centre in every orientation that the top uses. The scan pins come
+# first, so that the chains pass from SW to NW and from NE to SE across the horizontal channels.
+set groups {scan_ prj_ cof_ edg_out_ edg_in_ seq_ clk rst_n ref_ run_ wr_ bist_ cfg_}
 set placed {}
 set pin_y [expr {floor(($quad_height - 2.0) / 0.42) * 0.42}]
 foreach group $groups {

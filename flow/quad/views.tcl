@@ -12,7 +12,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_timing $level func 0
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners $out/spef/views
 
 # Write the views
 file mkdir $quad_views

@@ -9,7 +9,7 @@ set out $build_dir/$level
 # Read the floorplan with the placed partition's views
 read_kit $level slow
 read_db $out/floorplan.odb
-read_timing $level func
+read_timing $level flow
 set_dont_use $dont_use_cells
 
 # Place globally, timing-driven where the placer accepts it
@@ -19,9 +19,12 @@ place_global $place_density
 stitch_top $out/scan_chains.txt {u_quad_sw u_quad_nw u_quad_ne u_quad_se}
 
 # Buffer the ports and repair slew and load
+# scan_en is free in the flow mode, so it gets a port buffer here and repair builds its tree from that buffer.
 buffer_ports
+buffer_port_alone scan_en $scan_enable_buffer
 estimate_parasitics -placement
 repair_design
+check_scan_enable $kit_max_fanout
 
 # Legalize
 detailed_placement
@@ -31,6 +34,4 @@ global_connect
 
 # Report and save
 report_placement $level $out
-write_db $out/place.odb
-write_def $out/place.def
-puts "place: wrote $out/place.odb"
+save_stage $out place

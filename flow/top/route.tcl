@@ -10,7 +10,7 @@ set out $build_dir/$level
 read_kit $level {slow fast}
 read_db $out/cts.odb
 set ::clock_tree_built 1
-read_timing $level func
+read_timing $level flow
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 

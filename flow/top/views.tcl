@@ -27,7 +27,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_timing $level func 0
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners $out/spef/views
 
 # Write the timing view of this corner
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
