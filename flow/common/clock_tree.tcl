@@ -21,7 +21,7 @@ proc repair_after_tree {level out} {
   read_timing $level flow
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  repair_design
+  repair_design {*}$::design_repair_margins
   repair_timing -setup
   repair_hold $out $hold_margin $bank_hold_margin
 }

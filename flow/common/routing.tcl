@@ -52,7 +52,7 @@ proc set_signal_layers {layers adjustments} {
 proc repair_global_routes {out} {
   global hold_margin bank_hold_margin
   estimate_parasitics -global_routing
-  repair_design
+  repair_design {*}$::design_repair_margins
   repair_timing -setup
   repair_hold $out $hold_margin $bank_hold_margin
   detailed_placement
@@ -201,7 +201,7 @@ proc repair_routed {out} {
   global hold_margin eco_bank_hold_margin
   set snapshot [layout_snapshot]
   global_route -start_incremental
-  repair_design
+  repair_design {*}$::design_repair_margins
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup
   }

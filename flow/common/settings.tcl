@@ -104,11 +104,17 @@ set cts_cluster_size $kit_max_fanout
 # Keep each leaf cluster within 100 um. Unbounded, the tree builder put the top's two reference banks,
 # 1,627 um apart, on one leaf, and their clock pins saw 0.33 ns of slew.
 set cts_cluster_diameter 100
-set cts_buffer_distance 100
+# Buffers every 250 um on the trunk: at 100 um the partition's tree took 3.03 ns of insertion at the slow corner, and the
+# top's flat insertion reached 5.22 ns; at 250 um the partition's fell to 2.01 ns with 0.17 ns of skew.
+set cts_buffer_distance 250
 set cts_max_slew 0.25
 set quad_max_skew 0.25
 set top_max_skew 0.30
 set bank_clock_slew 0.15
+
+# Slew and load repair keeps a margin below the limits: without it a 1.9 mm top net driven by a buf_2 read 2.72 ns of slew
+# at sign-off against a 2.51 ns limit, since sign-off's wires are heavier than the flow's estimate.
+set design_repair_margins {-slew_margin 20 -cap_margin 10}
 
 # Timing repair after the tree and on the global routes
 # Hold into the banks is over 1 ns at the slow corner, and their data pins keep a margin for the gap between estimated and

@@ -23,7 +23,7 @@ stitch_partition $out/scan_chains.txt
 buffer_ports
 buffer_port_alone scan_en $scan_enable_buffer
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::design_repair_margins
 check_scan_enable $kit_max_fanout
 
 # Legalize

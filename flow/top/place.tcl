@@ -23,7 +23,7 @@ stitch_top $out/scan_chains.txt {u_quad_sw u_quad_nw u_quad_ne u_quad_se}
 buffer_ports
 buffer_port_alone scan_en $scan_enable_buffer
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::design_repair_margins
 check_scan_enable $kit_max_fanout
 
 # Legalize
