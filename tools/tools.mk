@@ -6,7 +6,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 4
 
 # Placement and routing, which takes OpenROAD's command line and Tcl
-PNR := laypnr -exit -no_init -no_splash -threads 4
+PNR := laypnr -exit -no_init -no_splash -threads 8
 
 # Simulation
 SIM := poppy sim
