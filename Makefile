@@ -97,11 +97,11 @@ bench:
 	@test -f tools/bench_sim.sh || { echo "bench: tools/bench_sim.sh is missing"; exit 1; }
 	bash tools/bench_sim.sh
 
-# Sign-off checks of the sources alone
+# Sign-off checks of the sources alone, coverage included since the RTL freeze
 design-checks:
-	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/rosario_quad
-	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/rosario_bie
 
 # Constraints before routing, on the placed DEF where the flow exists, else on the netlist
@@ -210,7 +210,8 @@ handoff: views-quad views-top parasitics
 
 # Continuous integration
 CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
-            check-clocks check-flow equiv-quad equiv-top
+            check-clocks check-flow check-routed equiv-quad equiv-top scan-sim xreset-rtl xreset-netlist test-check-ir \
+            flat-timing
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -221,6 +222,7 @@ ci:
 
 # Full sign-off, partition first, then the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed equiv-quad equiv-top scan-sim xreset-rtl \
                   xreset-netlist flat-timing power-runs check-ir handoff
 
@@ -228,7 +230,7 @@ signoff: final-quad final-top views-top
 	@failed=""; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
