@@ -3,13 +3,14 @@
 BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
-        check-routed power-runs check-ir test-check-ir
+        check-routed power-runs check-ir test-check-ir pictures
 
 all: place-top
 
@@ -207,6 +208,12 @@ handoff: views-quad views-top parasitics
 	@cp constraints/rosario_quad.sdc $(HANDOFF)/sdc/rosario_quad.sdc
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF)"
+
+# Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
+pictures: final-quad final-top
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture.py $(QUAD)/final.gds rosario_quad doc/images/rosario_quad_final.png 1000
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds rosario_bie doc/images/rosario_bie_final.png 1200
 
 # Continuous integration
 CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
