@@ -37,3 +37,24 @@ proc judge {name value ok limit} {
     incr misses
   }
 }
+
+# Read the level's database, and stop if it can't be read or holds no design
+if {![file readable $database] || [catch {read_db $database} message]} {
+  puts "check: can't read $database"
+  exit 1
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "check: $database holds no design"
+  exit 1
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check: $level from $database"
+
+# Convert database units to micrometres
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}

@@ -4,25 +4,6 @@ set check_stage place
 set check_prefix floorplan
 source scripts/check_common.tcl
 
-# Read the placed database
-if {![file readable $database] || [catch {read_db $database} message]} {
-  puts "check: can't read $database"
-  exit 1
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "check: $database holds no design"
-  exit 1
-}
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-puts "check: $level from $database"
-
-proc um {value} {
-  global dbu
-  return [expr {$value / $dbu}]
-}
 
 proc overlaps {box zone} {
   lassign $zone x0 y0 x1 y1

@@ -20,25 +20,6 @@ proc limit {name value} {
   return $value
 }
 
-# Read the routed database
-if {![file readable $database] || [catch {read_db $database} message]} {
-  puts "check: can't read $database"
-  exit 1
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "check: $database holds no design"
-  exit 1
-}
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-puts "check: $level from $database"
-
-proc um {value} {
-  global dbu
-  return [expr {$value / $dbu}]
-}
-
 # Sum the cells, fill left out
 # Hold repair also turns port buffers into delay cells under their old names, so every delay cell counts as a hold cell.
 set cells {}
