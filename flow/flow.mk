@@ -34,6 +34,13 @@ define flow_stage
 	fi
 endef
 
+# The ECO runs again on its own database while the extracted wires show slew, setup or hold misses, at most three rounds
+eco_rounds = BUILD_DIR=$(BUILD) $(PNR) flow/$(1)/eco.tcl && for round in 2 3; do \
+	  test "$$(cat $(2)/eco_misses.txt)" = 0 && break; \
+	  echo "eco: round $$round"; \
+	  BUILD_DIR=$(BUILD) ECO_INPUT=eco $(PNR) flow/$(1)/eco.tcl || exit 1; \
+	done
+
 # Partition
 floorplan-quad: synth-quad $(QUAD)/floorplan.stamp
 place-quad: floorplan-quad $(QUAD)/place.stamp
@@ -56,7 +63,7 @@ $(QUAD)/route.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD)/cts.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/route.tcl,$(QUAD)/route.odb,route-quad,$(QUAD)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/route.tcl)
 
 $(QUAD)/eco.stamp: FORCE
-	$(call flow_stage,$@,$(QUAD)/route.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/eco.tcl,$(QUAD)/eco.odb,eco-quad,$(QUAD)/eco.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/eco.tcl)
+	$(call flow_stage,$@,$(QUAD)/route.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/eco.tcl,$(QUAD)/eco.odb,eco-quad,$(QUAD)/eco.log,$(call eco_rounds,quad,$(QUAD)))
 
 $(QUAD)/final.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD)/eco.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/final.tcl $(GDS_MERGE_SCRIPT),$(QUAD)/final.gds,final-quad,$(QUAD)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/final.tcl && $(call merge_gds,rosario_quad,$(QUAD)))
@@ -86,7 +93,7 @@ $(TOP)/route.stamp: FORCE
 	$(call flow_stage,$@,$(TOP)/cts.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/route.tcl,$(TOP)/route.odb,route-top,$(TOP)/route.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/route.tcl)
 
 $(TOP)/eco.stamp: FORCE
-	$(call flow_stage,$@,$(TOP)/route.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/eco.tcl,$(TOP)/eco.odb,eco-top,$(TOP)/eco.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/eco.tcl)
+	$(call flow_stage,$@,$(TOP)/route.odb $(QUAD_VIEWS) constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/eco.tcl,$(TOP)/eco.odb,eco-top,$(TOP)/eco.log,$(call eco_rounds,top,$(TOP)))
 
 $(TOP)/final.stamp: FORCE
 	$(call flow_stage,$@,$(TOP)/eco.odb $(QUAD_VIEWS) $(QUAD)/final.gds constraints/rosario_bie.sdc $(FLOW_COMMON) flow/top/final.tcl $(GDS_MERGE_SCRIPT),$(TOP)/final.gds,final-top,$(TOP)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/top/final.tcl && $(call merge_gds,rosario_bie,$(TOP),$(QUAD)/views/rosario_quad.lef,$(QUAD)/final.gds))

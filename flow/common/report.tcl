@@ -135,6 +135,26 @@ proc buffer_port_alone {name cell} {
   }
 }
 
+# Keep the buffers that the input ports drive, so that repair can't fold them into logic
+# Output buffers stay free, since repair must be able to size them for the wire out to their port.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  figure kept_port_buffers $kept
+}
+
 # Check that scan_en drives one buffer, and that a tree of buffers and inverters within the fanout limit is built from it
 proc check_scan_enable {max_fanout} {
   set net [[[ord::get_db_block] findBTerm scan_en] getNet]

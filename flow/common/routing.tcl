@@ -221,3 +221,24 @@ proc repair_routed {out} {
     error "the ECO's detailed route leaves router violations, listed in $out/reports/eco_drc.rpt"
   }
 }
+
+# Count what the extracted wires still miss: slew and load limits, and setup or hold slack below 0
+# The kit's bank Liberty gives A_DOUT a load limit that reads as zero, so those pins are left out of the load count.
+proc routed_misses {} {
+  set misses [sta::max_slew_violation_count]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[string match "*VIOLATED*" $line] && ![string match {*/A_DOUT\[*} $line]} {
+      incr misses
+    }
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    incr misses
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    incr misses
+  }
+  return $misses
+}

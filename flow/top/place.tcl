@@ -22,6 +22,11 @@ stitch_top $out/scan_chains.txt {u_quad_sw u_quad_nw u_quad_ne u_quad_se}
 # scan_en is free in the flow mode, so it gets a port buffer here and repair builds its tree from that buffer.
 buffer_ports
 buffer_port_alone scan_en $scan_enable_buffer
+
+# Keep the input port buffers
+# The pixel ports lie 1.4 mm from their logic in the spine, and setup repair after the tree folded the buffers of pix_sof
+# and pix_valid into the logic, which left the ports loaded by gates.
+keep_port_buffers
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
 check_scan_enable $kit_max_fanout
