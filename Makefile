@@ -176,13 +176,21 @@ check-routed: final-quad final-top
 POWER_RUNS := $(BUILD)/signoff/power
 power_args = -D power_run=test=$(1),seed=$(2) -D power_from=$(1)_start_ns -D power_to=$(1)_end_ns
 
+# The four runs go side by side, each with its log beside its report.
 power-runs: final-quad final-top views-quad
-	@for level in rosario_quad rosario_bie; do \
+	@mkdir -p $(POWER_RUNS); pids=""; \
+	for level in rosario_quad rosario_bie; do \
 	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
-	    $(call power_args,workload,1) --out $(POWER_RUNS)/$${level}_workload || exit 1; \
+	    $(call power_args,workload,1) --out $(POWER_RUNS)/$${level}_workload > $(POWER_RUNS)/$${level}_workload.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
-	    $(call power_args,bist,2) --out $(POWER_RUNS)/$${level}_bist || exit 1; \
-	done
+	    $(call power_args,bist,2) --out $(POWER_RUNS)/$${level}_bist > $(POWER_RUNS)/$${level}_bist.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	tail -n 3 $(POWER_RUNS)/*.log; \
+	test $$failed -eq 0 || { echo "power-runs: $$failed runs failed"; exit 1; }
 
 check-ir:
 	python3 scripts/check_ir.py \

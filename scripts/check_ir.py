@@ -58,6 +58,11 @@ def read_figures(path, level):
         status = report.get("checks", {}).get(check, {}).get("status")
         if status not in (None, "pass"):
             print(f"check:   {path}: the {check} check says {status}")
+
+    # A top run made without the partition's whole run on the same GDS counts no partition current in the top's grid
+    for note in report.get("checks", {}).get("power", {}).get("notes", []):
+        if "rosario_quad" in str(note) and "only what Liberty" in str(note):
+            raise Missing(f"{path} leaves out the partitions' power (run the partition's whole sign-off on this GDS first)")
     return report["figures"]
 
 

@@ -44,6 +44,8 @@ expect "drops at different supplies" 1 "supplies from" \
   $check $quad --top-workload $cases/rosario_bie.slow_supply.json --top-bist $cases/rosario_bie.bist.json
 expect "miss excused by the pending list" 0 "ir_drop_sum_pct .* pending" \
   $check --pending $cases/pending $quad --top-workload $cases/rosario_bie.workload.json --top-bist $cases/rosario_bie.bist_heavy.json
+expect "partitions' power left out at the top" 1 "leaves out the partitions' power" \
+  $check $quad --top-workload $cases/rosario_bie.workload.json --top-bist $cases/rosario_bie.bist_estimated.json
 expect "limit tightened" 1 "ir_drop_sum_pct .* MISS" env CHECK_LIMITS=ir_drop_sum_pct=1.0 $check $quad $top
 
 echo "test-check-ir: $passed passed, $failed failed"
