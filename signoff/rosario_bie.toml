@@ -138,3 +138,9 @@ reason = "BIST start request level"
 scheme = "synchroniser"
 from = ["u_control.u_bist.start_acknowledge", "u_control.u_bist.bist_request", "u_control.u_bist.bist_done", "u_boundary_*.bist_fail_out", "u_refstore.u_collar.fail"]
 reason = "BIST acknowledge and status levels, read through the TAP; the fail bits are sticky and settle before done rises"
+
+# Partition BIST pins, with checked reads and sticky fail bits
+[[extra_bench]]
+top = "rosario_quad_bist_tb"
+files = ["tb/rosario_quad_bist_tb.sv"]
+plusargs = ["+seed=1"]

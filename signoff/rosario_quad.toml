@@ -73,3 +73,9 @@ reason = "the flow swaps in scan flops and stitches the chains by placement; the
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan segment ends in a lockup latch (sg13g2_dllrq_1) that covers the crossing to the next clock branch"
+
+# Partition BIST pins, with checked reads and sticky fail bits
+[[extra_bench]]
+top = "rosario_quad_bist_tb"
+files = ["tb/rosario_quad_bist_tb.sv"]
+plusargs = ["+seed=1"]
