@@ -20,12 +20,12 @@ First review
 Id   Severity Failing case                           Fix                                     Covered by
 ==== ======== ====================================== ======================================= ===================================
 R1   serious  A 1,265 x 1,090 um partition at 63%    Outline derived from the measured cell  ``scripts/check_floorplan.tcl`` on
-              leaves 10.9 um2 a cell, below one scan area (about 15 um2 a cell after scan,   the placed partition and top
-              flop (63.5 um2)                        tree and repair)
-R2   serious  IR drop never checked at BIST power,   Each level analysed with workload and   BIST run (``test=bist``) as power
-              which is 150 times the workload at the BIST activity, the worse held to 1.0%   activity, and the IR script at both
-              reference banks                        (top) and 0.6% (partition), the scaled  activities; not yet run
-                                                     sum to 2%
+              leaves 10.9 um2 a cell, below one scan area (about 15 um2 a cell after scan,   the placed partition and top: 63.1%
+              flop (63.5 um2)                        tree and repair)                        and 62.3% (run r22)
+R2   serious  IR drop never checked at BIST power,   Each level analysed with workload and   ``make power-runs`` (sign-off's
+              which is 150 times the workload at the BIST activity, the worse held to 1.0%   power and IR checks on the workload
+              reference banks                        (top) and 0.6% (partition), the scaled  and BIST activities of each level)
+                                                     sum to 2%                               and ``scripts/check_ir.py`` (run r22)
 R3   serious  The spine's middle band is 85 to 96%   Reference banks against the north and   Placed density map of the top and
               dense with the banks in each half      south edges, APB, TAP and BIST beside   ``scripts/check_floorplan.tcl``
                                                      the south bank
@@ -33,18 +33,20 @@ R4   serious  Writing one reference entry also       A_BM driven by 32-bit halve
               writes its neighbour in the word                                               one word written and read back
 R5   serious  ``apb_addr[11:0]`` reaches only molds  ``apb_addr[13:0]``, store at 0x0000 to  ``test=registers``: mold 15 ring 126
               0 to 7                                 0x1FFF, registers from 0x2000           and the last register
-R6   serious  A lockup latch at the chain end misses Chains end on a flop of the top beside  Shift-mode timing at sign-off and
-              the 16 ns ``scan_out`` budget          the south scan ports                    ``scripts/check_floorplan.tcl``
-R7   serious  Shifting a 0 through the reset         ``bie_reset_sync`` passes its input     Scan shift simulation through every
-              synchronizer resets the core mid-load  through in test mode                    chain; not yet run
+R6   serious  A lockup latch at the chain end misses Chains end on a flop of the top beside  Shift-mode timing at sign-off (run
+              the 16 ns ``scan_out`` budget          the south scan ports                    r22) and ``scripts/check_floorplan.tcl``
+R7   serious  Shifting a 0 through the reset         ``bie_reset_sync`` passes its input     ``make scan-sim``: a walking one
+              synchronizer resets the core mid-load  through in test mode                    through all 8 chains of the final
+                                                                                             netlists, reset synchronizers
+                                                                                             included (run r22)
 R8   serious  Back-pressure during a pass loses runs At most K runs a quadrant and ring,     ``test=stalls``
                                                      subtraction passes start only with room
                                                      reserved (see S2)
 R9   serious  ``apb_rst_n`` during a write makes a   Unreset holding registers, core-side    ``test=reset_apb``,
               phantom write of zeros                 receiver cleared by either reset in the ``test=reset_tap``
                                                      core domain (see S1)
-R10  serious  An ``apb_clk`` flop feeding a ``clk``  ``apb_clk`` flops first in a top        Shift-mode hold at sign-off and
-              flop in one segment fails shift hold   segment, lockup latch at the change     ``scripts/check_floorplan.tcl``
+R10  serious  An ``apb_clk`` flop feeding a ``clk``  ``apb_clk`` flops first in a top        Shift-mode hold at sign-off (run
+              flop in one segment fails shift hold   segment, lockup latch at the change     r22) and ``scripts/check_floorplan.tcl``
 R11  minor    BIST leaves background patterns as     Reference-invalid status holds          ``test=bist``
               limits and harmonic numbers            ``pix_ready`` low; store access during
                                                      BIST ends with ``apb_slverr``
@@ -54,8 +56,9 @@ R13  minor    71 pixel pins in a 25 um channel mouth About 20 um margin at the d
                                                      pins spread along it
 R14  minor    A_BIST_EN has no timing arc            Assertion of the idle rule in the bank  Assertion in ``bie_sram_512x64``,
                                                      wrapper                                 ``test=bist``, ``test=reset_tap``
-R15  minor    Hold into the banks rises with clock   Bank clock slew capped, hold planned    Hold-buffer share script; not yet
-              slew                                                                           run
+R15  minor    Hold into the banks rises with clock   Bank clock slew capped, hold planned    ``scripts/check_routed.tcl``: hold
+              slew                                                                           cells 0.65% (partition) and 0.73%
+                                                                                             (top) of cell area (run r22)
 ==== ======== ====================================== ======================================= ===================================
 
 Second review
@@ -99,5 +102,72 @@ I2   minor    A bank capture register holding X      None yet; the compare sees 
 I3   minor    A setup phase on the first or second   The slave starts an access in either    ``test=reset_apb``,
               ``apb_clk`` edge after ``apb_rst_n``   phase once its reset has released       ``test=bist_resets``
               was missed and the access never ended
+I4   serious  Synthesis merged the reset             The bypass is a kit multiplexer cell in Sign-off's crossings check at the
+              synchronizers' test bypass into every  a kept module, selected by test mode    top (run r22)
+              register's reset, so the raw reset
+              reached the core in capture mode
+I5   serious  In shift mode the APB receivers' D     Hold from ``apb_clk`` to those D pins   Shift-mode hold at sign-off (run
+              pins read 2.45 ns of hold miss against is dropped in shift mode, where scan    r22); the reason stands in the
+              the later core clock                   enable holds them on their scan input   constraints
+I6   serious  The flow repaired only func mode,      A ``flow`` mode with ``scan_en`` free   Shift-mode hold at sign-off (run
+              where ``scan_en`` is held at 0, so     for every repair stage                  r22)
+              shift paths from ``scan_en`` missed
+              hold at the fast corner
+I7   serious  The partition's clock tree took 3.03   Trunk buffers every 250 um instead of   ``make check-clocks`` and ``make
+              ns of insertion, and the top's flat    100 um                                  flat-timing``: 3.67 ns flat at the
+              insertion 5.22 ns, over the 5.1 ns                                             slow corner (run r22)
+              limit
 ==== ======== ====================================== ======================================= ===================================
 
+
+Known weaknesses
+----------------
+
+* The scan shift simulation takes each chain's order from the final
+  netlist itself, and the trace compares only each level's flop count with
+  the chain list that the flow wrote. Two flops swapped within a chain
+  against that list would shift correctly and are not detected.
+* Only the partition's BIST bench (``tb/rosario_quad_bist_tb.sv``) sets
+  a fail bit, through the partition's pins. At the top every bank passes
+  its March test in simulation, so no run shows a failing bank reported
+  through the TAP (see I2). The partition bench sees the four fail bits
+  only together, so a swap between banks would pass.
+* The result queue's read pointer wraps at its last entry in the RTL, but
+  no assertion or proof bounds it, and the equivalence proof at the top
+  treats a read past the last entry as a don't-care.
+* I1 is not covered by any simulation or timing check.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant runs leave the survivors below. Earlier survivors led
+to new tests: the test-mode reset mutant at the top (20) to a run in
+``test=reset_apb``, and the partition's BIST enables (92, 108) and its
+pass control left unreset (91) to the partition's BIST bench
+(``tb/rosario_quad_bist_tb.sv``), which checks that the partition's
+outputs stay idle after reset. Every survivor but the top's 112 is argued
+equivalent at the ports, by reading the RTL, not by proof. The figures are
+those of run r22.
+
+========= ============================================ ==============================================
+Mutant    Change                                       Why no port shows it
+========= ============================================ ==============================================
+top 27    Slot 0's gate clock in the SE partition      Slot 0 then loads half a cycle early with the
+          inverted                                     same data. It is read at the earliest about 15
+                                                       cycles after it is written.
+top 91    ``run_load`` stuck at 1 for ``run_sat``      While a record waits at the port, the queue
+          (NW partition)                               head cannot change unless the queue overruns,
+                                                       which the interface forbids.
+top 97,   ``run_valid_out`` of the SE boundary and     Each loads its reset value at the first clock
+top 107   ``seq_start_pin`` of the NE partition never  of a reset, which lasts at least 8 cycles, and
+          reset                                        its reader is held in reset meanwhile.
+quad 94   ``run_end`` never reset                      Read only together with ``run_valid``, which is
+                                                       low during reset.
+top 112   Compare enable stuck at 0 in the NW          Not equivalent, but the kit's bank model never
+          partition                                    fails, so at the top every BIST read returns
+                                                       the expected word. The partition's BIST bench
+                                                       catches the same change in the partition's own
+                                                       run, where mutants 92 and 108 (write enable
+                                                       stuck at 1, memory enable stuck at 0) are now
+                                                       caught too.
+========= ============================================ ==============================================
