@@ -23,6 +23,10 @@ Four banks of 784.48 x 191.34 µm                      600,410
 Core at 63% utilization                               1,619,810
 ===================================================== ============
 
+These are the figures of run r14. On the frozen RTL (run r22) the placed
+partition holds 27,575 cells of 421,743 µm², which fill 63.1% of the same
+core.
+
 The partition's height is the one free choice, and it is set so that the
 die comes out at 4:3 once the spine (see below) is sized for the same
 height. With A the partition's core area, S the spine's area and h the
@@ -100,6 +104,9 @@ Two reference banks                                   300,205
 Spine at 62% utilization                              1,098,569
 ===================================================== ============
 
+On the frozen RTL (run r22) the placed top holds 16,082 cells of
+383,657 µm², which fill 62.3% of the spine.
+
 With the spine as tall as the core (2,411.64 µm), this gives a width of
 455.53 µm, rounded to 455.52 µm on the site grid. The sizes follow from
 the partition and a few fixed margins:
@@ -120,7 +127,7 @@ Die                              3,257.76 x  4:3 within 0.3%, 7.98 mm²
 ================================ =========== ===============================
 
 Because the clock tree, hold cells and the antenna diodes at the partition
-pins are added after placement, the routed spine is 66.5% full.
+pins are added after placement, the routed spine is 65.3% full (run r22).
 
 The partitions sit at the corners of the core, SW in R0, NW in MX, SE in MY
 and NE in R180. The channels and the margins hold no cells. The rows are
