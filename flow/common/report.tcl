@@ -267,6 +267,55 @@ proc check_undriven_inputs {} {
   }
 }
 
+# List pins by the share of their slew or load limit that they use, the largest first
+# The report is sorted by slack, so its rows are read until the slack passes the largest margin that any limit leaves;
+# a report that stops short of that is an error, not a pass.
+proc limit_shares {kind margin} {
+  set rows 5000
+  sta::redirect_string_begin
+  report_check_types -max_$kind -max_count $rows -digits 5
+  set report [sta::redirect_string_end]
+  set shares {}
+  set read 0
+  set widest 0.0
+  set last_slack 0.0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+      continue
+    }
+    incr read
+    set last_slack $slack
+    if {$limit <= 0.0} {
+      continue
+    }
+    set widest [expr {max($widest, $limit * $margin / 100.0)}]
+    lappend shares [list [expr {100.0 * $value / $limit}] $pin $limit $value]
+  }
+  if {$read == 0} {
+    error "the $kind report has no rows"
+  }
+  if {$read >= $rows && $last_slack < $widest} {
+    error "the $kind report stops at $rows rows, with slack $last_slack still inside the margin"
+  }
+  return [lsort -real -decreasing -index 0 $shares]
+}
+
+# Count the pins whose slew or load lies inside the repair's margin
+# The kit's bank Liberty gives A_DOUT a load limit that reads as zero, so those pins are left out.
+proc margin_misses {} {
+  set margins [dict create slew [dict get $::design_repair_margins -slew_margin] capacitance [dict get $::design_repair_margins -cap_margin]]
+  set misses 0
+  dict for {kind margin} $margins {
+    foreach row [limit_shares $kind $margin] {
+      if {[lindex $row 0] <= 100.0 - $margin} {
+        break
+      }
+      incr misses
+    }
+  }
+  return $misses
+}
+
 # Write a stage's database and DEF
 proc save_stage {out stage} {
   check_undriven_inputs

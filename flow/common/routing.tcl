@@ -222,18 +222,11 @@ proc repair_routed {out} {
   }
 }
 
-# Count what the extracted wires still miss: slew and load limits, and setup or hold slack below 0
-# The kit's bank Liberty gives A_DOUT a load limit that reads as zero, so those pins are left out of the load count.
+# Count what the extracted wires still miss: slew and load inside the repair's margins, and setup or hold slack below 0
+# The margins are judged here, on the routed wires, because the ECO's own new routes can take a repaired net back
+# over them.
 proc routed_misses {} {
-  set misses [sta::max_slew_violation_count]
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set report [sta::redirect_string_end]
-  foreach line [split $report \n] {
-    if {[string match "*VIOLATED*" $line] && ![string match {*/A_DOUT\[*} $line]} {
-      incr misses
-    }
-  }
+  set misses [margin_misses]
   if {[sta::worst_slack_cmd max] < 0} {
     incr misses
   }
