@@ -97,6 +97,20 @@ set scan_enable_buffer sg13g2_buf_4
 # The kit's fanout limit, which holds on clock nets too
 set kit_max_fanout 8
 
+# Spare cells
+# Each group holds gates for a small logic fix, two flops and a clock gate, with tie cells that the fix can reuse.
+set spare_group {
+  inv sg13g2_inv_2 2
+  buf sg13g2_buf_4 1
+  nand sg13g2_nand2_2 2
+  nor sg13g2_nor2_2 2
+  mux sg13g2_mux2_2 1
+  flop sg13g2_sdfrbpq_1 2
+  gate sg13g2_slgcp_1 1
+}
+set quad_spare_grid {3 3}
+set top_spare_grid {2 4}
+
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 set level rosario_bie
 set out $build_dir/$level
 
@@ -31,10 +32,14 @@ estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
 check_scan_enable $kit_max_fanout
 
+# Add the spare cells off the chains, then legalize and fix them
+add_spare_cells {*}$top_spare_grid
+
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+fix_spare_cells
 global_connect
 
 # Report and save
