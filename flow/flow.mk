@@ -68,9 +68,9 @@ $(QUAD)/eco.stamp: FORCE
 $(QUAD)/final.stamp: FORCE
 	$(call flow_stage,$@,$(QUAD)/eco.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/final.tcl $(GDS_MERGE_SCRIPT),$(QUAD)/final.gds,final-quad,$(QUAD)/final.log,BUILD_DIR=$(BUILD) $(PNR) flow/quad/final.tcl && $(call merge_gds,rosario_quad,$(QUAD)))
 
-# Write each corner's timing view in a session of its own
+# Write each corner's timing view and each mode's plain SDC in a session of its own
 $(QUAD)/views.stamp: FORCE
-	$(call flow_stage,$@,$(QUAD)/final.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/views.tcl,$(QUAD)/views/rosario_quad.lef,views-quad,$(QUAD)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/quad/views.tcl || exit 1; done)
+	$(call flow_stage,$@,$(QUAD)/final.odb constraints/rosario_quad.sdc $(FLOW_COMMON) flow/quad/views.tcl,$(QUAD)/views/rosario_quad.lef,views-quad,$(QUAD)/views.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) CORNER=$$corner $(PNR) flow/quad/views.tcl || exit 1; done; for mode in func shift capture bist; do BUILD_DIR=$(BUILD) MODE=$$mode $(PNR) flow/quad/views.tcl || exit 1; done)
 
 # Top
 floorplan-top: synth-top views-quad $(TOP)/floorplan.stamp
