@@ -10,7 +10,8 @@ include tools/tools.mk
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
-        check-routed power-runs check-ir test-check-ir pictures
+        check-routed power-runs check-ir test-check-ir pictures \
+        design-checks-quad design-checks-top ci-layout check-margins
 
 all: place-top
 
@@ -99,11 +100,14 @@ bench:
 	bash tools/bench_sim.sh
 
 # Sign-off checks of the sources alone, coverage included since the RTL freeze
-design-checks:
-	$(SIGNOFF) run signoff/rosario_quad.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) -D build=$(BUILD) \
-	  --out $(BUILD)/signoff/design/rosario_quad
-	$(SIGNOFF) run signoff/rosario_bie.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) -D build=$(BUILD) \
-	  --out $(BUILD)/signoff/design/rosario_bie
+DESIGN_CHECKS := lock,design,bench,mutants,coverage
+
+design-checks: design-checks-quad design-checks-top
+
+design-checks-quad design-checks-top:
+	@level=$(if $(filter design-checks-quad,$@),rosario_quad,rosario_bie); \
+	$(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_CHECKS) -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/design/$$level
 
 # Constraints before routing, on the placed DEF where the flow exists, else on the netlist
 ifneq ($(wildcard flow/flow.mk),)
@@ -172,6 +176,15 @@ check-routed: final-quad final-top
 	done; \
 	test $$failed -eq 0 || { echo "check-routed: $$failed levels failed"; exit 1; }
 
+# Slew and load against the repair's margins, on the extracted wires of the final databases
+check-margins: parasitics
+	@failed=0; \
+	for level in rosario_quad rosario_bie; do \
+	  echo "check-margins: $$level"; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD) $(PNR) scripts/check_margins.tcl || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "check-margins: $$failed levels failed"; exit 1; }
+
 # IR drop summed over the levels, from power runs on the workload and on BIST
 POWER_RUNS := $(BUILD)/signoff/power
 power_args = -D power_run=test=$(1),seed=$(2) -D power_from=$(1)_start_ns -D power_to=$(1)_end_ns
@@ -224,21 +237,40 @@ pictures: final-quad final-top
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds rosario_bie doc/images/rosario_bie_final.png 1200
 
 # Continuous integration
-CI_STEPS := design-checks synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
-            check-clocks check-flow check-routed equiv-quad equiv-top scan-sim xreset-rtl xreset-netlist test-check-ir \
-            flat-timing
+# The sign-off checks of the sources take most of the time, so each level's runs beside the layout steps, with a log
+# for each lane.
+CI_LANES := design-checks-quad design-checks-top ci-layout
+CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
+            check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim xreset-rtl \
+            xreset-netlist test-check-ir flat-timing
 
 ci:
-	@for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+	  echo "ci: $$lane started, log in $(BUILD)/ci/$$lane.log"; \
+	  ( $(MAKE) --no-print-directory $$lane > $(BUILD)/ci/$$lane.log 2>&1; code=$$?; echo $$code > $(BUILD)/ci/$$lane.rc; \
+	    echo "ci: $$lane ended with exit $$code after $$(( $$(date +%s) - start )) s" ) & \
 	done; \
-	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	wait; \
+	failed=""; \
+	for lane in $(CI_LANES); do \
+	  test "$$(cat $(BUILD)/ci/$$lane.rc 2>/dev/null)" = 0 || { failed="$$failed $$lane"; tail -n 30 $(BUILD)/ci/$$lane.log; }; \
+	done; \
+	grep -h -e '^ci: ' -e '^SIGNOFF ' $(BUILD)/ci/*.log; \
+	test -z "$$failed" || { echo "ci: failed:$$failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "ci: $(words $(CI_LANES)) lanes and $(words $(CI_STEPS)) layout steps passed in $$(( $$(date +%s) - start )) s"
+
+ci-layout:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Full sign-off, partition first, then the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
-SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed equiv-quad equiv-top scan-sim xreset-rtl \
+SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim xreset-rtl \
                   xreset-netlist flat-timing power-runs check-ir handoff
 
 signoff: final-quad final-top views-top
