@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain tracer for the final netlists."""
+"""Scan chain list and netlist trace for the shift simulation."""
 
 import argparse
 import pathlib
@@ -19,6 +19,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 TAP_PATH = re.compile(r"(^|[./])u_tap[./]")
 RESET_SYNC = re.compile(r"reset_sync\.stage[12]")
+SPARE = re.compile(r"^spare_")
+MAX_LOCKUPS = 16
+SHIFT_CLOCKS = {"clk", "apb_clk"}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:]")
 
@@ -176,6 +179,8 @@ def next_stage(module, net):
         if current.startswith("scan_out[") and module.ports.get("scan_out") == "output":
             found.append(("port", current, inverted[current]))
         for instance, pin in module.loads.get(current, []):
+            if SPARE.match(instance):
+                continue
             cell = module.instances[instance][0]
             if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
                 output = module.instances[instance][1].get("X", module.instances[instance][1].get("Y"))
@@ -227,7 +232,7 @@ def trace(module, start, partitions=None):
 
 
 def check_coverage(module, chains):
-    """Every scan flop must stand on exactly one chain, and every other flop in the TAP."""
+    """Every scan flop must stand on exactly one chain, and every other flop in the TAP, spare cells aside."""
     seen = {}
     for chain, stages in chains.items():
         for kind, name, _ in stages:
@@ -235,11 +240,11 @@ def check_coverage(module, chains):
                 if name in seen:
                     raise NetlistError(f"{module.name}: {name} is on chains {seen[name]} and {chain}")
                 seen[name] = chain
-    scan_flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell) and not SPARE.match(name)]
     missing = [name for name in scan_flops if name not in seen]
     if missing:
         raise NetlistError(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
-    plain = [name for name, (cell, _) in module.instances.items() if PLAIN_FLOP.match(cell)]
+    plain = [name for name, (cell, _) in module.instances.items() if PLAIN_FLOP.match(cell) and not SPARE.match(name)]
     outside = [name for name in plain if not TAP_PATH.search(name)]
     if outside:
         raise NetlistError(f"{module.name}: {len(outside)} flops outside the TAP were not swapped, first {outside[0]}")
@@ -260,8 +265,108 @@ def read_lengths(path):
     return lengths
 
 
+def read_chain_list(path):
+    """Read the chain list: chains in index order, each with its length and its elements in shift order."""
+    chains = {}
+    current = None
+    paths = set()
+    if not pathlib.Path(path).is_file():
+        raise NetlistError(f"{path} is missing")
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        where = f"{path}:{number}"
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain" and len(fields) == 5 and fields[1].isdigit() and fields[2].isdigit():
+            index = int(fields[1])
+            if current is not None or index in chains:
+                raise NetlistError(f"{where}: chain {index} opens out of turn")
+            if fields[3:] != [f"scan_in[{index}]", f"scan_out[{index}]"]:
+                raise NetlistError(f"{where}: chain {index} runs from {fields[3]} to {fields[4]}")
+            current = {"length": int(fields[2]), "flops": [], "latches": []}
+            chains[index] = current
+            continue
+        if fields[0] == "end" and len(fields) == 2 and current is not None and fields[1] == str(index):
+            if len(current["flops"]) != current["length"]:
+                raise NetlistError(f"{where}: chain {index} lists {len(current['flops'])} flops "
+                                   f"and gives {current['length']} cycles")
+            current = None
+            continue
+        if current is None or len(fields) != 4 or not re.fullmatch(r"-?\d+", fields[0]) \
+                or fields[1] not in ("flop", "latch"):
+            raise NetlistError(f"{where}: can't parse '{line}'")
+        position, kind, clock, name = int(fields[0]), fields[1], fields[2], fields[3]
+        if clock not in SHIFT_CLOCKS:
+            raise NetlistError(f"{where}: {name} is clocked by {clock}, which shift mode does not run")
+        if name in paths:
+            raise NetlistError(f"{where}: {name} is listed twice")
+        paths.add(name)
+        expected = len(current["flops"]) - (kind == "latch")
+        if position != expected:
+            raise NetlistError(f"{where}: {name} stands at position {position}, expected {expected}")
+        current["flops" if kind == "flop" else "latches"].append((position, name))
+    if current is not None:
+        raise NetlistError(f"{path}: chain {index} has no end line")
+    if sorted(chains) != list(range(CHAINS)):
+        raise NetlistError(f"{path}: expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
+    return chains
+
+
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def bench_path(root, name):
+    """Turn a listed path, with an optional partition instance and slash in front, into a reference from the bench."""
+    parts = name.split("/")
+    if len(parts) > 2 or not all(parts) or (len(parts) == 2 and not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", parts[0])):
+        raise NetlistError(f"can't place {name} in the hierarchy")
+    return ".".join([root] + parts[:-1] + [escaped(parts[-1])])
+
+
+def write_bench_files(chains, root, out):
+    """Write the lengths and latch positions as plusargs, and a module that taps every listed element."""
+    for chain, listed in chains.items():
+        if listed["length"] > MAX_LENGTH or len(listed["latches"]) > MAX_LOCKUPS:
+            raise NetlistError(f"chain {chain} has {listed['length']} flops and {len(listed['latches'])} latches, "
+                               f"more than the bench takes ({MAX_LENGTH} and {MAX_LOCKUPS})")
+    plusargs = []
+    for chain, listed in chains.items():
+        plusargs += [f"+length{chain}={listed['length']}", f"+lockups{chain}={len(listed['latches'])}"]
+        plusargs += [f"+lockup{chain}_{number}={position}" for number, (position, _) in enumerate(listed["latches"])]
+    lines = ["// Generated by scripts/scan_chains.py from the scan chain list, do not edit", "", "module rosario_scan_taps ("]
+    ports = [f"  output wire [{MAX_LENGTH - 1}:0] chain_{chain}" for chain in range(CHAINS)]
+    ports += [f"  output wire [{MAX_LOCKUPS - 1}:0] lockup_{chain}" for chain in range(CHAINS)]
+    lines += [",\n".join(ports), ");", ""]
+    for chain, listed in chains.items():
+        lines += [f"  assign chain_{chain}[{position}] = {bench_path(root, name)}.Q;" for position, name in listed["flops"]]
+        lines += [f"  assign lockup_{chain}[{number}] = {bench_path(root, name)}.Q;"
+                  for number, (_, name) in enumerate(listed["latches"])]
+    lines += ["", "endmodule"]
+    (out / "lengths.f").write_text("\n".join(plusargs) + "\n")
+    (out / "rosario_scan_taps.sv").write_text("\n".join(lines) + "\n")
+
+
+def compare(chain, traced, listed):
+    """Count the places where the netlist's order differs from the list's, and show the first."""
+    # Rebuild the listed order, each latch behind the flop it follows
+    latches = {}
+    for position, name in listed["latches"]:
+        latches.setdefault(position, []).append(name)
+    names = list(latches.get(-1, []))
+    for position, name in listed["flops"]:
+        names.append(name)
+        names.extend(latches.get(position, []))
+    differences = [index for index in range(max(len(traced), len(names)))
+                   if index >= len(traced) or index >= len(names) or traced[index] != names[index]]
+    if differences:
+        first = differences[0]
+        seen = traced[first] if first < len(traced) else "the end"
+        wanted = names[first] if first < len(names) else "the end"
+        progress(f"MISS chain {chain}: the netlist and the chain list differ at {len(differences)} "
+                 f"place{'' if len(differences) == 1 else 's'}, first at "
+                 f"element {first}, which is {seen} in the netlist and {wanted} in the list")
+    return len(differences)
 
 
 def main():
@@ -270,11 +375,20 @@ def main():
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--partition-chains", required=True)
+    parser.add_argument("--chain-list", required=True)
     parser.add_argument("--bench-root", default="rosario_scan_tb.dut")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     out = pathlib.Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # Write the bench's taps from the chain list
+    progress(f"reading {options.chain_list}")
+    listed = read_chain_list(options.chain_list)
+    write_bench_files(listed, options.bench_root, out)
+    flops = sum(chain["length"] for chain in listed.values())
+    latches = sum(len(chain["latches"]) for chain in listed.values())
+    progress(f"chain list: {CHAINS} chains, {flops} scan flops and {latches} lockup latches tapped")
 
     # Read both netlists
     modules = {}
@@ -312,32 +426,30 @@ def main():
     top_flops, top_plain = check_coverage(top, {c: [s for s in chains[c][0] if s[0] != "partition"] for c in chains})
     progress(f"rosario_bie: {top_flops} scan flops on {CHAINS} segments, {top_plain} flops kept in the TAP")
 
-    # Compare each chain with the chain lists, and list its flops in shift order
+    # Compare each chain with the level counts and with the chain list
     misses = 0
     rows = []
-    taps = []
     synchronizers = []
     for chain in range(CHAINS):
         stages, inverted = chains[chain]
         order = [stage[1] for stage in stages if stage[0] == "partition"]
-        flat = []
+        elements = []
         latches = 0
         top_count = 0
         for kind, name, inner in stages:
             if kind == "partition":
                 count = sum(1 for stage in inner if stage[0] == "flop")
                 if count != partition_lengths[chain]:
-                    progress(f"MISS chain {chain}: {name} has {count} flops, the chain list says {partition_lengths[chain]}")
+                    progress(f"MISS chain {chain}: {name} has {count} flops, the level's count is {partition_lengths[chain]}")
                     misses += 1
+                elements.extend(f"{name}/{stage[1]}" for stage in inner)
                 latches += sum(1 for stage in inner if stage[0] == "latch")
-                flat.extend((name, stage[1]) for stage in inner if stage[0] == "flop")
-            elif kind == "flop":
-                flat.append((None, name))
-                top_count += 1
             else:
-                latches += 1
+                elements.append(name)
+                top_count += kind == "flop"
+                latches += kind == "latch"
         if top_count != top_lengths[chain]:
-            progress(f"MISS chain {chain}: the top has {top_count} flops, the chain list says {top_lengths[chain]}")
+            progress(f"MISS chain {chain}: the top has {top_count} flops, the level's count is {top_lengths[chain]}")
             misses += 1
         if order != PARTITION_ORDER:
             progress(f"MISS chain {chain}: passes {' '.join(order)}, expected {' '.join(PARTITION_ORDER)}")
@@ -345,40 +457,27 @@ def main():
         if inverted:
             progress(f"MISS chain {chain}: scan_out is inverted from scan_in")
             misses += 1
+        differences = compare(chain, elements, listed[chain])
+        misses += differences > 0
+        traced = len(elements) - latches
         expected = len(PARTITION_ORDER) * partition_lengths[chain] + top_lengths[chain]
-        if len(flat) > MAX_LENGTH:
-            raise NetlistError(f"chain {chain} has {len(flat)} flops, more than the bench takes ({MAX_LENGTH})")
-        for position, (instance, name) in enumerate(flat):
+        if traced != expected or traced != listed[chain]["length"]:
+            progress(f"MISS chain {chain}: {traced} flops traced, {expected} from the level counts, "
+                     f"{listed[chain]['length']} in the chain list")
+            misses += 1
+        for position, name in listed[chain]["flops"]:
             if RESET_SYNC.search(name):
-                synchronizers.append(f"chain {chain} position {position}: {instance + '.' if instance else ''}{name}")
-        rows.append((chain, expected, len(flat), latches))
-        taps.append(flat)
+                synchronizers.append(f"chain {chain} position {position}: {name}")
+        rows.append((chain, listed[chain]["length"], traced, latches, differences))
 
     for line in synchronizers:
         progress(f"reset synchronizer on {line}")
-
-    # Write the bench's lengths and the flop taps
-    with open(out / "lengths.f", "w") as handle:
-        for chain, expected, _, _ in rows:
-            handle.write(f"+length{chain}={expected}\n")
-    with open(out / "rosario_scan_taps.sv", "w") as handle:
-        handle.write("// Generated by scripts/scan_chains.py from the final netlists, do not edit\n\n")
-        handle.write("module rosario_scan_taps (\n")
-        handle.write(",\n".join(f"  output wire [{MAX_LENGTH - 1}:0] chain_{chain}" for chain in range(CHAINS)))
-        handle.write("\n);\n\n")
-        for chain, flat in enumerate(taps):
-            for position, (instance, name) in enumerate(flat):
-                path = options.bench_root + (f".{instance}" if instance else "")
-                handle.write(f"  assign chain_{chain}[{position}] = {path}.{escaped(name)}.Q;\n")
-        handle.write("\nendmodule\n")
-
     with open(out / "chains.txt", "w") as handle:
-        for chain, expected, traced, latches in rows:
-            handle.write(f"{chain} {expected} {traced} {latches}\n")
-    for chain, expected, traced, latches in rows:
-        progress(f"chain {chain}: {traced} flops and {latches} lockup latches traced, {expected} shift cycles from the chain lists")
-        if traced != expected:
-            misses += 1
+        for row in rows:
+            handle.write(" ".join(str(value) for value in row) + "\n")
+    for chain, length, traced, latches, differences in rows:
+        progress(f"chain {chain}: {traced} flops and {latches} lockup latches traced, {length} shift cycles in the "
+                 f"chain list, {differences} elements out of order")
     lengths = [row[1] for row in rows]
     spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
     print(f"FIGURE scan_chain_lengths {min(lengths)} to {max(lengths)} flops, spread {spread:.2f}%, "

@@ -34,6 +34,37 @@ def rewire(text, instance_number, pin, value):
     return text[:start] + statement + text[end:]
 
 
+def swap_listed(lines, first, second):
+    """Exchange the elements of two flop lines of the chain list, each keeping its position."""
+    for number in (first, second):
+        if lines[number].split()[1:2] != ["flop"]:
+            sys.exit(f"make_faults: line {number + 1} of the chain list is no flop")
+    position_first, rest_first = lines[first].split(" ", 1)
+    position_second, rest_second = lines[second].split(" ", 1)
+    lines[first] = f"{position_first} {rest_second}"
+    lines[second] = f"{position_second} {rest_first}"
+    progress(f"chain list: {rest_first.split()[-1]} at {position_first} and {rest_second.split()[-1]} at {position_second} "
+             f"swapped")
+    return lines
+
+
+def flop_lines(lines, chain):
+    """Give the line numbers of one chain's flops in the chain list."""
+    found = []
+    current = None
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["chain"]:
+            current = fields[1]
+        elif fields[:1] == ["end"]:
+            current = None
+        elif current == str(chain) and fields[1:2] == ["flop"]:
+            found.append(number)
+    if not found:
+        sys.exit(f"make_faults: the chain list has no flops on chain {chain}")
+    return found
+
+
 def rtl_copy(source, target, file_name, old, new):
     """Copy the RTL and change one passage of one top-level file."""
     shutil.rmtree(target, ignore_errors=True)
@@ -50,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--chain-list", help="the scan chain list, by default the one in the build folder")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     build = pathlib.Path(options.build)
@@ -57,6 +89,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     partition = (build / "rosario_quad" / "final.v").read_text()
     top = (build / "rosario_bie" / "final.v").read_text()
+    chain_list = pathlib.Path(options.chain_list or build / "rosario_bie" / "views" / "rosario_bie_scan_chains.txt")
+    listed = chain_list.read_text().splitlines()
 
     # Cut one chain inside the partition
     (out / "quad_cut.v").write_text(rewire(partition, 1000, "SCD", "1'b0"))
@@ -83,6 +117,19 @@ def main():
         sys.exit("make_faults: the res_valid register has no reset pin")
     (out / "top_res_valid.v").write_text(top[:start] + statement + top[end:])
     progress("rosario_bie: reset of u_result_queue.res_valid tied off")
+
+    # Swap two neighbouring flops in the middle of chain 2 in the chain list
+    flops = flop_lines(listed, 2)
+    middle = len(flops) // 2
+    swapped = swap_listed(list(listed), flops[middle], flops[middle + 1])
+    (out / "chains_swapped.txt").write_text("\n".join(swapped) + "\n")
+
+    # Swap the flops at one position of chains 5 and 6, which only the loads of the chain number tell apart
+    fifth = flop_lines(listed, 5)
+    sixth = flop_lines(listed, 6)
+    position = min(len(fifth), len(sixth)) // 3
+    crossed = swap_listed(list(listed), fifth[position], sixth[position])
+    (out / "chains_crossed.txt").write_text("\n".join(crossed) + "\n")
 
     rtl_copy(options.rtl, out / "rtl_res_valid", "rosario_bie_result_queue.sv",
              "  always_ff @(posedge clk or negedge rst_n) begin\n"

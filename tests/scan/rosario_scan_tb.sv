@@ -6,6 +6,7 @@ module rosario_scan_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 4096;
+  localparam int MAX_LOCKUPS = 16;
   localparam realtime SHIFT_PERIOD = 40ns;
   localparam realtime TCK_PERIOD = 50ns;
   localparam realtime STROBE_LEAD = 5ns;
@@ -70,47 +71,108 @@ module rosario_scan_tb;
     .scan_out   (scan_out)
   );
 
-  // Flops of each chain in shift order
+  // Flops and lockup latches of each chain, by their place in the chain list
   wire [MAX_LENGTH-1:0] tap [CHAINS];
+  wire [MAX_LOCKUPS-1:0] lockup_tap [CHAINS];
 
   rosario_scan_taps u_taps (
-    .chain_0 (tap[0]),
-    .chain_1 (tap[1]),
-    .chain_2 (tap[2]),
-    .chain_3 (tap[3]),
-    .chain_4 (tap[4]),
-    .chain_5 (tap[5]),
-    .chain_6 (tap[6]),
-    .chain_7 (tap[7])
+    .chain_0  (tap[0]),
+    .chain_1  (tap[1]),
+    .chain_2  (tap[2]),
+    .chain_3  (tap[3]),
+    .chain_4  (tap[4]),
+    .chain_5  (tap[5]),
+    .chain_6  (tap[6]),
+    .chain_7  (tap[7]),
+    .lockup_0 (lockup_tap[0]),
+    .lockup_1 (lockup_tap[1]),
+    .lockup_2 (lockup_tap[2]),
+    .lockup_3 (lockup_tap[3]),
+    .lockup_4 (lockup_tap[4]),
+    .lockup_5 (lockup_tap[5]),
+    .lockup_6 (lockup_tap[6]),
+    .lockup_7 (lockup_tap[7])
   );
 
   always #(SHIFT_PERIOD / 2) clk = ~clk;
 
   // Results by chain
   int length [CHAINS];
+  int lockups [CHAINS];
+  int lockup_position [CHAINS][MAX_LOCKUPS];
   int mismatches [CHAINS];
   int unknowns [CHAINS];
   int compared [CHAINS];
   int walk_seen [CHAINS];
   int flop_misses [CHAINS];
+  int flop_unknowns [CHAINS];
+  int lockup_misses [CHAINS];
   int longest;
   int shortest;
+  int position_loads;
+  int loads;
+  int stream_start;
   int fill_cycles;
   int zeros [CHAINS];
   int total_cycles;
   int failures;
-  int checked;
+  int flops_checked;
+  int lockups_checked;
+  int checks;
   logic readback;
 
   // Bit t of the stream into a chain
-  // The stream is 0011 repeated, turned by the chain number, until it fills the longest chain. A walking one in
-  // zeros follows, and its arrival after at least WALK_START zeros fixes the length exactly.
+  // Loads come first, each of longest cycles. Load k below position_loads puts bit k of its position into every flop,
+  // and each later load puts one bit of the chain number into every flop, so that no two flops see the same values.
+  // Then comes 0011 repeated, turned by the chain number, until it fills the longest chain. A walking one in zeros
+  // follows, and its arrival after at least WALK_START zeros fixes the length exactly.
   function automatic logic stream_bit(int chain, int t);
+    int load;
+    int position;
+    if (t < stream_start) begin
+      load = t / longest;
+      position = longest - 1 - t % longest;
+      return load < position_loads ? position[load] : chain[load - position_loads];
+    end
+    t -= stream_start;
     if (t < fill_cycles) begin
       return ((t + chain) % 4) >= 2;
     end
     return t == fill_cycles + WALK_START + 2 * chain;
   endfunction
+
+  // Check every flop and lockup latch against the stream at the start of a cycle
+  // A latch is open while the clock is low, so it holds the bit of the flop ahead of it, or of scan_in at position -1.
+  task automatic check_flops(input int cycle, input string what);
+    logic expected;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int k = 0; k < length[c]; k++) begin
+        expected = stream_bit(c, cycle - 1 - k);
+        flops_checked++;
+        if (tap[c][k] !== expected) begin
+          if (flop_misses[c] < 4) begin
+            $display("scan: %s chain %0d flop %0d holds %b, expected %b", what, c, k, tap[c][k], expected);
+          end
+          flop_misses[c]++;
+          if (tap[c][k] !== 1'b0 && tap[c][k] !== 1'b1) begin
+            flop_unknowns[c]++;
+          end
+        end
+      end
+      for (int m = 0; m < lockups[c]; m++) begin
+        expected = stream_bit(c, cycle - 1 - lockup_position[c][m]);
+        lockups_checked++;
+        if (lockup_tap[c][m] !== expected) begin
+          if (lockup_misses[c] < 2) begin
+            $display("scan: %s chain %0d lockup latch %0d holds %b, expected %b", what, c, m, lockup_tap[c][m], expected);
+          end
+          lockup_misses[c]++;
+        end
+      end
+    end
+    checks++;
+    $display("scan: %s checked, %0d flop and %0d latch values so far", what, flops_checked, lockups_checked);
+  endtask
 
   // Step the TAP once, sampling TDO at the rising edge
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
@@ -154,15 +216,28 @@ module rosario_scan_tb;
 
   initial begin
     failures = 0;
-    checked = 0;
+    flops_checked = 0;
+    lockups_checked = 0;
+    checks = 0;
     longest = 0;
     shortest = MAX_LENGTH;
 
-    // Read the chain lengths
+    // Read the chain lengths and latch positions
     for (int c = 0; c < CHAINS; c++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c]) || length[c] < 1 || length[c] > MAX_LENGTH) begin
         $display("SCAN FAIL: no usable +length%0d", c);
         $finish;
+      end
+      if (!$value$plusargs($sformatf("lockups%0d=%%d", c), lockups[c]) || lockups[c] < 0 || lockups[c] > MAX_LOCKUPS) begin
+        $display("SCAN FAIL: no usable +lockups%0d", c);
+        $finish;
+      end
+      for (int m = 0; m < lockups[c]; m++) begin
+        if (!$value$plusargs($sformatf("lockup%0d_%0d=%%d", c, m), lockup_position[c][m])
+            || lockup_position[c][m] < -1 || lockup_position[c][m] >= length[c]) begin
+          $display("SCAN FAIL: no usable +lockup%0d_%0d", c, m);
+          $finish;
+        end
       end
       longest = length[c] > longest ? length[c] : longest;
       shortest = length[c] < shortest ? length[c] : shortest;
@@ -172,10 +247,16 @@ module rosario_scan_tb;
       compared[c] = 0;
       walk_seen[c] = -1;
       flop_misses[c] = 0;
+      flop_unknowns[c] = 0;
+      lockup_misses[c] = 0;
     end
+    position_loads = longest > 1 ? $clog2(longest) : 1;
+    loads = position_loads + $clog2(CHAINS);
+    stream_start = loads * longest;
     fill_cycles = (longest + 3) / 4 * 4;
-    total_cycles = fill_cycles + WALK_END + longest;
-    $display("scan: chains of %0d to %0d flops, %0d shift cycles", shortest, longest, total_cycles);
+    total_cycles = stream_start + fill_cycles + WALK_END + longest;
+    $display("scan: chains of %0d to %0d flops, %0d loads of %0d cycles, %0d shift cycles in all", shortest, longest,
+             loads, longest, total_cycles);
 
     // Release the TAP with TMS high and reach Run-Test/Idle
     #(3 * TCK_PERIOD);
@@ -196,7 +277,7 @@ module rosario_scan_tb;
     apb_rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // Shift the streams through every chain
+    // Shift the loads and streams through every chain
     // Inputs change at the falling edge, and scan_out is strobed just before the rising edge.
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
       scan_en = 1'b1;
@@ -218,29 +299,21 @@ module rosario_scan_tb;
             mismatches[c]++;
           end
         end
-        if (cycle >= fill_cycles && walk_seen[c] < 0 && scan_out[c] === 1'b1 && zeros[c] >= WALK_START) begin
-          walk_seen[c] = cycle - (fill_cycles + WALK_START + 2 * c);
+        if (cycle >= stream_start + fill_cycles && walk_seen[c] < 0 && scan_out[c] === 1'b1 && zeros[c] >= WALK_START) begin
+          walk_seen[c] = cycle - (stream_start + fill_cycles + WALK_START + 2 * c);
         end
         zeros[c] = scan_out[c] === 1'b0 ? zeros[c] + 1 : 0;
       end
 
-      // Check every flop once the streams fill the chains
-      if (cycle == fill_cycles) begin
-        for (int c = 0; c < CHAINS; c++) begin
-          for (int k = 0; k < length[c]; k++) begin
-            checked++;
-            if (tap[c][k] !== stream_bit(c, cycle - 1 - k)) begin
-              if (flop_misses[c] < 2) begin
-                $display("scan: chain %0d flop %0d holds %b, expected %b", c, k, tap[c][k], stream_bit(c, cycle - 1 - k));
-              end
-              flop_misses[c]++;
-            end
-          end
-        end
-        $display("scan: every flop checked after %0d shift cycles", cycle);
+      // Check every flop after each load, and once the stream fills the chains
+      if (cycle > 0 && cycle <= stream_start && cycle % longest == 0) begin
+        check_flops(cycle, $sformatf("load %0d", cycle / longest - 1));
+      end
+      if (cycle == stream_start + fill_cycles) begin
+        check_flops(cycle, "fill");
       end
 
-      if (cycle % 512 == 0) begin
+      if (cycle % 4096 == 0) begin
         $display("scan: cycle %0d of %0d", cycle, total_cycles);
       end
       @(negedge clk);
@@ -248,15 +321,23 @@ module rosario_scan_tb;
 
     // Report each chain
     for (int c = 0; c < CHAINS; c++) begin
-      $display("scan: chain %0d length %0d walking one after %0d cycles, %0d bits compared, %0d wrong, %0d unknown, %0d flops wrong",
-               c, length[c], walk_seen[c], compared[c], mismatches[c], unknowns[c], flop_misses[c]);
-      if (walk_seen[c] != length[c] || mismatches[c] != 0 || unknowns[c] != 0 || flop_misses[c] != 0) begin
+      $display("scan: chain %0d length %0d walking one after %0d cycles, %0d bits compared, %0d wrong, %0d unknown, %0d flop values wrong (%0d unknown), %0d latch values wrong",
+               c, length[c], walk_seen[c], compared[c], mismatches[c], unknowns[c], flop_misses[c], flop_unknowns[c],
+               lockup_misses[c]);
+      if (walk_seen[c] != length[c] || mismatches[c] != 0 || unknowns[c] != 0 || flop_misses[c] != 0
+          || lockup_misses[c] != 0) begin
         $display("SCAN FAIL: chain %0d", c);
         failures++;
       end
     end
-    $display("FIGURE scan_shift %0d chains, %0d to %0d shift cycles, %0d flops checked, %0d failures", CHAINS, shortest,
-             longest, checked, failures);
+    if (checks != loads + 1) begin
+      $display("SCAN FAIL: %0d flop checks made, expected %0d", checks, loads + 1);
+      failures++;
+      checks = checks > 0 ? checks : 1;
+    end
+    $display("FIGURE scan_shift %0d chains of %0d to %0d flops, %0d flops and %0d latches checked after each of %0d loads and the fill (%0d and %0d values), %0d shift cycles, %0d failures",
+             CHAINS, shortest, longest, flops_checked / checks, lockups_checked / checks, loads, flops_checked,
+             lockups_checked, total_cycles, failures);
     if (failures == 0) begin
       $display("SCAN PASS");
     end else begin
