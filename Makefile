@@ -11,7 +11,8 @@ include tools/tools.mk
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
         check-routed power-runs check-ir test-check-ir pictures \
-        design-checks-quad design-checks-top ci-layout check-margins
+        design-checks-quad design-checks-top ci-layout check-margins scan-list bist-gates \
+        bist-gates-faults
 
 all: place-top
 
@@ -139,9 +140,20 @@ parasitics: final-quad final-top $(QUAD)/parasitics.stamp $(TOP)/parasitics.stam
 $(QUAD)/parasitics.stamp $(TOP)/parasitics.stamp: FORCE
 	$(call flow_stage,$@,$(@D)/final.odb $(FLOW_COMMON),$(@D)/parasitics/$(notdir $(@D))_fast.spef,parasitics-$(notdir $(@D)),$(@D)/parasitics.log,for corner in slow typ fast; do BUILD_DIR=$(BUILD) LEVEL=$(notdir $(@D)) CORNER=$$corner $(PNR) flow/common/parasitics.tcl || exit 1; done)
 
-# Scan shift simulation through every chain of the final netlists
-scan-sim: final-quad final-top
+# Scan chain list of both levels, a hand-off view for the tester and pattern generation
+scan-list: final-quad final-top
+	BUILD_DIR=$(BUILD) $(PNR) scripts/write_scan_chains.tcl
+
+# Scan shift simulation through every chain of the final netlists, checked against the chain list
+scan-sim: scan-list
 	BUILD_DIR=$(BUILD) bash tools/scan_sim.sh
+
+# Memory BIST from the TAP on the final netlists, with banks made to fail by instance
+bist-gates: final-quad final-top
+	BUILD_DIR=$(BUILD) bash tools/bist_gates_sim.sh
+
+bist-gates-faults: final-quad final-top
+	BUILD_DIR=$(BUILD) bash tools/bist_gates_sim.sh faults
 
 # Four-state reset check on the RTL and on the final netlists
 xreset-rtl:
@@ -216,19 +228,21 @@ test-check-ir:
 # Hand-off views for chip integration, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 
-handoff: views-quad views-top parasitics
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+handoff: views-quad views-top parasitics scan-list
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
+	  $(HANDOFF)/scan
 	@for level in rosario_quad rosario_bie; do \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
 	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/; \
 	  cp $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/lib/; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
 	  cp $(BUILD)/$$level/parasitics/*.spef $(HANDOFF)/spef/; \
+	  for mode in func shift capture bist; do cp $(BUILD)/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; done; \
 	done
-	@cp $(TOP)/views/rosario_bie_*.sdc $(HANDOFF)/sdc/
-	@cp constraints/rosario_quad.sdc $(HANDOFF)/sdc/rosario_quad.sdc
-	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF)"
+	@cp $(TOP)/views/rosario_bie_scan_chains.txt $(HANDOFF)/scan/
+	@cd $(HANDOFF) && sums=$$(find . -type f ! -name SHA256SUMS | sort | xargs sha256sum) && echo "$$sums" > SHA256SUMS
+	@cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF), listed in SHA256SUMS"
 
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top
@@ -241,8 +255,8 @@ pictures: final-quad final-top
 # for each lane.
 CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
-            check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim xreset-rtl \
-            xreset-netlist test-check-ir flat-timing
+            check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir flat-timing handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -270,7 +284,8 @@ ci-layout:
 # Full sign-off, partition first, then the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
-SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim xreset-rtl \
+SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
+                  bist-gates-faults xreset-rtl \
                   xreset-netlist flat-timing power-runs check-ir handoff
 
 signoff: final-quad final-top views-top
