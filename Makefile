@@ -11,7 +11,7 @@ include tools/tools.mk
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
         check-routed power-runs check-ir test-check-ir pictures \
-        design-checks-quad design-checks-top ci-layout check-margins scan-list bist-gates \
+        design-checks-quad design-checks-top ci-layout check-margins scan-list bist-gates integration-figures \
         bist-gates-faults
 
 all: place-top
@@ -222,6 +222,14 @@ check-ir:
 	  --quad-workload $(POWER_RUNS)/rosario_quad_workload/report.json --quad-bist $(POWER_RUNS)/rosario_quad_bist/report.json \
 	  --top-workload $(POWER_RUNS)/rosario_bie_workload/report.json --top-bist $(POWER_RUNS)/rosario_bie_bist/report.json
 
+# Figures for the integration notes: the clock window of every mode and corner, and the current at each supply tap
+integration-figures:
+	@mkdir -p $(BUILD)/integration
+	@python3 scripts/clock_window.py clk $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/flat/netlists_$(mode)_$(corner)/clocks.txt)) \
+	  > $(BUILD)/integration/clock_window.txt; code=$$?; cat $(BUILD)/integration/clock_window.txt; test $$code -eq 0
+	@python3 scripts/tap_currents.py $(TOP)/views/rosario_bie.lef $(POWER_RUNS)/rosario_bie_bist $(POWER_RUNS)/rosario_bie_workload \
+	  > $(BUILD)/integration/tap_currents.txt; code=$$?; cat $(BUILD)/integration/tap_currents.txt; test $$code -eq 0
+
 test-check-ir:
 	bash scripts/test_check_ir.sh
 
@@ -286,7 +294,7 @@ ci-layout:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
                   bist-gates-faults xreset-rtl \
-                  xreset-netlist flat-timing power-runs check-ir handoff
+                  xreset-netlist flat-timing power-runs check-ir integration-figures handoff
 
 signoff: final-quad final-top views-top
 	@failed=""; \
