@@ -258,12 +258,21 @@ if {$partitions eq "netlists"} {
     judge skew_${name}_ns [format %.3f $skew] [expr {$skew <= $skew_limit}] "at most $skew_limit"
   }
   close $channel
+  # Leave out the spare flops, whose clock pins are tied low on purpose
   set unreached {}
+  set spares 0
   foreach pin [all_registers -clock_pins] {
-    if {![dict exists $reached [get_full_name $pin]]} {
-      lappend unreached [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {[dict exists $reached $name]} {
+      continue
     }
+    if {[regexp {(^|/)spare_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+      incr spares
+      continue
+    }
+    lappend unreached $name
   }
+  progress "$spares spare flops with tied clocks left out"
   if {[llength $unreached]} {
     give_up "[llength $unreached] register clock pins see no clock: [lrange $unreached 0 3]"
   }
