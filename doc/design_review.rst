@@ -90,11 +90,15 @@ Findings during implementation
 ==== ======== ====================================== ======================================= ===================================
 Id   Severity Failing case                           Fix                                     Covered by
 ==== ======== ====================================== ======================================= ===================================
-I1   serious  ``rst_n`` asserting within about 1 ns  The reference banks' enables are        Not covered: simulation has no hold
-              after a clock edge clears the          cleared at a clock edge, so an issued   window, and the reset's assertion is
-              reference bank's enables inside its    write finishes whole                    not timed against the banks
-              hold window and can corrupt the word
-              being written
+I1   serious  ``rst_n`` asserting within about 1 ns  The reference banks' enables are        The reload rule, and
+              after a clock edge clears the          cleared at a clock edge, so an issued   ``test=reset_core``, which reads
+              reference bank's enables inside its    write finishes whole. A reset at an     ``STATUS.ref_invalid`` set after
+              hold window and can corrupt the word   edge that loads a store write can still each core reset, holds
+              being written                          change one word in each reference bank, ``pix_ready`` low until the clear
+                                                     so software reloads the store after     and reloads the next image's
+                                                     every core reset (specification, Core   entries first. The corruption
+                                                     reset and the store contents)           itself is not simulated, because
+                                                                                             simulation has no hold window
 I2   minor    A bank capture register holding X      None yet; the compare sees only known   Listed as a weakness of the BIST
               makes the collar's compare false in    values                                  runs in the four-state simulator
               four-state simulation, so that bank is
@@ -117,6 +121,15 @@ I7   serious  The partition's clock tree took 3.03   Trunk buffers every 250 um 
               ns of insertion, and the top's flat    100 um                                  flat-timing``: 3.67 ns flat at the
               insertion 5.22 ns, over the 5.1 ns                                             slow corner (run r22)
               limit
+I8   minor    The equivalence proof at the top lets  Monitor assertions written from the     Every testbench run. Each failed on
+              a result-queue read past entry 38 give specification: every result word is     a mutated copy of the RTL: the read
+              any word, and the APB slave never      well formed and in the order of its     pointer wrapping one entry late
+              reads ``apb_enable``, so neither is    image, with the end word's counts;      (``test=stalls``), ``apb_ready``
+              bounded by a proof                     ``apb_ready`` never high while          shown in the setup phase of a
+                                                     ``apb_enable`` is low; an OKAY access   refused access
+                                                     never shorter than 6 ``apb_clk`` cycles (``test=reset_core``), and a
+                                                                                             one-stage acknowledge synchronizer
+                                                                                             (every run)
 ==== ======== ====================================== ======================================= ===================================
 
 
@@ -132,10 +145,16 @@ Known weaknesses
   its March test in simulation, so no run shows a failing bank reported
   through the TAP (see I2). The partition bench sees the four fail bits
   only together, so a swap between banks would pass.
-* The result queue's read pointer wraps at its last entry in the RTL, but
-  no assertion or proof bounds it, and the equivalence proof at the top
-  treats a read past the last entry as a don't-care.
-* I1 is not covered by any simulation or timing check.
+* The equivalence proof at the top treats a result-queue read past entry 38
+  as a don't-care. The testbench stays outside the design and cannot see the
+  read pointer, so the bound rests on the monitor's result-stream assertion
+  and the scoreboard (I8). A read past the end gives an unknown or arbitrary
+  word in simulation, which they flag, but a read that happened to return the
+  expected word would pass. Only ``test=stalls`` reads the queue's array often
+  enough to wrap its read pointer, because the other runs hold ``res_ready``
+  high, or low only until a core reset.
+* The corruption of I1 is not reproduced by any simulation or timing check.
+  Only the reload rule covers it.
 
 Surviving mutants
 -----------------

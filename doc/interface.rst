@@ -72,9 +72,43 @@ APB
 
 Transfers follow AMBA APB with wait states. An access takes one setup cycle
 and then waits with ``apb_ready`` low until the core has answered across the
-clock crossing. A register access takes 6 or 7 ``apb_clk`` cycles from setup
-to ``apb_ready``, and a store access may wait longer behind the engine's
-reads. Only 32-bit accesses are supported, and ``apb_addr[1:0]`` is ignored.
+clock crossing. Only 32-bit accesses are supported, and ``apb_addr[1:0]`` is
+ignored.
+
+``apb_ready`` is never high while ``apb_enable`` is low. Note that the slave
+does not read ``apb_enable``. It takes an access on ``apb_sel`` at the edge
+that ends the setup phase, raises ``apb_ready`` at that edge at the earliest,
+and drops it at the edge that ends the access. The rule therefore holds for
+any master whose setup phase lasts one cycle, as APB requires.
+
+The length of an access is counted in ``apb_clk`` cycles from its setup cycle
+to the cycle in which ``apb_ready`` is high, both included:
+
+================================================= ===========================
+Access                                            ``apb_clk`` cycles
+================================================= ===========================
+Started while the core is in reset                2
+Register, answered by the core                    6 or 7, never fewer than 6
+Store, answered by the core                       More than a register, and
+                                                  more again behind the
+                                                  engine's reads
+================================================= ===========================
+
+An access refused for a core reset is answered by the APB side alone, from
+its synchronized copy of ``rst_n``, so it has no wait state. Every other
+access crosses to the core and back. The slave launches the request at the
+edge that ends the setup phase. The request passes two ``clk`` synchronizer
+stages, the receiver accepts it on the next ``clk`` edge and answers a
+register on the edge after that, so the acknowledge rises more than three
+``clk`` periods after the launch edge. It then passes two ``apb_clk``
+synchronizer stages, and the next edge sets ``apb_ready``. With ``clk`` at
+8 ns and ``apb_clk`` at 20 ns the acknowledge is first sampled on the second
+edge after the launch edge, which gives 1 + 2 + 3 = 6 cycles. For other
+periods a register access takes at least 5 + floor(3 T\ :sub:`clk` /
+T\ :sub:`apb`) cycles. A
+synchronizer that resolves late adds a cycle, and so does an access that
+starts while the acknowledge of the one before is still falling, because the
+slave takes a new access only after it has seen the acknowledge low.
 
 ``apb_slverr`` is high with ``apb_ready`` when:
 

@@ -331,6 +331,33 @@ because March C- overwrites the store. While it is set ``pix_ready`` stays
 low. You must load the store and then clear the status by writing 1 to
 ``STATUS.ref_invalid``, after every core reset and after every BIST run.
 
+Core reset and the store contents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset leaves the reference banks as they are, with one exception.
+``rst_n`` asserts asynchronously, so when it falls within the setup or hold
+time of a ``clk`` edge, each register that drives the bank pins (enables,
+address, data and half mask) can load its old or its new value at that edge.
+The enables are cleared synchronously at the next edge, so each bank then
+performs that one operation and no other. It can be a write only while an APB store
+write is in flight in the core, from the register file's request to the
+store until the store answers it.
+
+That write changes at most one word in each reference bank. Because the
+address and half-mask registers can be caught between two values as well,
+the word need not be the one that holds the entry being written, and both
+entries of the word can change. A store write whose enables were loaded at an
+earlier edge completes whole, because the enables are cleared at a clock edge
+and not between edges. A read, by the engine or over APB, never changes a
+word. During BIST the reset clears the banks' BIST pins at once, which can
+corrupt the word that March C- is writing, but the store then holds test
+patterns anyway.
+
+Any entry of the store can therefore be wrong after a core reset. You must
+reload every entry that later images use before you clear
+``STATUS.ref_invalid``, as the rule above already requires. The reset sets the
+status itself, so ``pix_ready`` stays low until you have done so.
+
 Clocks, resets and modes
 ------------------------
 
@@ -359,7 +386,8 @@ Reset          Min. length What a reset of this domain alone does
                            started during the reset ends with
                            ``apb_slverr``, and one in flight as well unless
                            the core had answered it. Bank contents are
-                           kept.
+                           kept, except for the reference store words
+                           that a store write in flight can change.
 ``apb_rst_n``  4           Clears the APB handshake. An access cut after its
                ``apb_clk`` setup phase may still complete in the core or
                            not, never partly. No transfer starts until the
