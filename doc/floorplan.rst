@@ -174,9 +174,11 @@ Each trunk reaches the north and south edges of the die, where a tap (a
 block pin on TopMetal1) is made for each rail, so every rail has six taps.
 The channel straps are narrower than the 10 µm that the plan estimated,
 because the grid builder drops a strap that comes within about 3.5 µm of a
-partition's abstract or within 2 µm of its partner. The static drop has not
-been analysed yet, and that analysis decides whether the trunks are wide
-enough.
+partition's abstract or within 2 µm of its partner. The static drop shows
+that the trunks are wide enough. At 1.25 times the larger of the workload
+and BIST power, the top drops 0.678% and the partition 0.029%, 0.707% in
+all against the specification's 2% (run r22, ``make check-ir``). The
+spine's taps carry more than four fifths of each rail's current.
 
 Scan
 ----
@@ -216,6 +218,47 @@ RTL and the scan nets that the RTL runs between the partitions. When the
 stitcher rewires such a net, it removes every cell that fed only the old
 connection and every repeater that it fed. Every stage that saves a
 database fails on a cell input that nothing drives.
+
+Spare cells
+-----------
+
+The flow places spare cells at both levels, so that a logic fix after
+tape-out can be made in metal alone. Each group holds the kit's common
+cells:
+
+========================= ===== ==============================
+Cell                      Count Use
+========================= ===== ==============================
+``sg13g2_inv_2``          2     Inversion, small buffering
+``sg13g2_buf_4``          1     Buffering a moved or long net
+``sg13g2_nand2_2``        2     Gating and decode fixes
+``sg13g2_nor2_2``         2     Gating and decode fixes
+``sg13g2_mux2_2``         1     Select fixes
+``sg13g2_sdfrbpq_1``      2     A register, with a reset
+``sg13g2_slgcp_1``        1     A clock gate with test enable
+``sg13g2_tielo``          4     Ties, at most 8 inputs each
+========================= ===== ==============================
+
+A group has 15 cells of about 280 µm². Nine groups stand in each partition,
+on a grid of three by three over its rows, and eight in the spine, two
+across and four along it. A group at a grid point that falls on a bank goes
+to the nearest row, which puts three of the partition's groups in the bank
+pin channels among the capture registers. That gives one group for every
+0.18 mm² of the partition's core and 0.14 mm² of the spine, so that a fix
+finds its cells within about 300 µm.
+The groups add 135 cells (2,515 µm²) to each partition and 120 cells
+(2,235 µm²) to the top, 0.6% of each level's cell area, so utilization
+stays within the floorplan check's band (63.3% and 62.5% at placement,
+run r23).
+
+The groups are added in the placement stage after the chains are stitched,
+so none of their flops is on a chain, and the chain list leaves them out by
+their names (``spare_*``). Every input is tied low, the reset and clock
+pins included, and every output is open. The placement's legalization
+places them with the rest, and they are then fixed in place and marked
+don't-touch with their tie nets, so the clock tree, the repairs and the ECO
+neither move, resize nor remove them. The cell counts that are compared
+with the specification's estimates leave them out.
 
 Clock tree
 ----------
@@ -293,10 +336,11 @@ The stage fails on any overflow. After global routing, timing is repaired
 on the global routes and antenna faults are mended with ``sg13g2_antennanp``
 diodes at a ratio margin of 10%. Detailed routing starts only when setup
 misses by no more than 0.15 ns (about 2% of the period), because setup
-reads worse on global routes than once the wires are extracted. At the top,
-the partition's abstract has no antenna values, so a diode is placed beside
-each partition input and beside each gate that a partition output drives,
-before global routing.
+reads worse on global routes than once the wires are extracted. At the top, a
+diode is placed beside each partition input and beside each gate that a
+partition output drives, before global routing. The partition's abstract
+does give antenna figures at its pins, but a hardened block's abstract may
+give none, and the diodes keep the top's nets within the rule either way.
 
 After detailed routing, a timing ECO stage (``make eco-quad`` and
 ``make eco-top``) times the routed database on extracted wires and repairs
@@ -371,6 +415,22 @@ resized, and routes them again in one incremental global and detailed
 route. Every repair stage fails if the hold cells that it adds come to 2%
 of the cell area or more, and the ECO stage also fails on any router
 violation.
+
+Slew and load margins
+~~~~~~~~~~~~~~~~~~~~~
+
+Every slew and load repair keeps 20% of each slew limit and 10% of each
+load limit in hand, because the estimated wires before routing are lighter
+than the extracted ones. On long spine nets the gap is about two to one. A
+1.44 mm net that the placement estimated at 1.12 ns of slew read 2.13 ns
+once extracted, because its route zigzags between Metal3 and Metal5 where
+the buses fill Metal2. The ECO stage therefore judges both margins on the
+extracted wires after its own routing, and runs again (at most three
+rounds) while any pin lies inside them. Before that rule, the ECO counted
+only real violations, and the repaired net's new route left 2.472 ns
+against 2.507 ns at sign-off (run r22). ``make check-margins`` prints the
+ten worst pins of each limit on the final extracted wires of each level and
+fails if one lies inside its margin.
 
 Results at placement
 --------------------
