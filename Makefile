@@ -222,13 +222,16 @@ check-ir:
 	  --quad-workload $(POWER_RUNS)/rosario_quad_workload/report.json --quad-bist $(POWER_RUNS)/rosario_quad_bist/report.json \
 	  --top-workload $(POWER_RUNS)/rosario_bie_workload/report.json --top-bist $(POWER_RUNS)/rosario_bie_bist/report.json
 
-# Figures for the integration notes: the clock window of every mode and corner, and the current at each supply tap
+# Figures for the integration notes: the clock window of every mode and corner, the current at each supply tap,
+# and the distance from each die edge to the nearest shape on every metal layer
 integration-figures:
 	@mkdir -p $(BUILD)/integration
 	@python3 scripts/clock_window.py clk $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/flat/netlists_$(mode)_$(corner)/clocks.txt)) \
 	  > $(BUILD)/integration/clock_window.txt; code=$$?; cat $(BUILD)/integration/clock_window.txt; test $$code -eq 0
 	@python3 scripts/tap_currents.py $(TOP)/views/rosario_bie.lef $(POWER_RUNS)/rosario_bie_bist $(POWER_RUNS)/rosario_bie_workload \
 	  > $(BUILD)/integration/tap_currents.txt; code=$$?; cat $(BUILD)/integration/tap_currents.txt; test $$code -eq 0
+	@$(PYTHON_EXE) scripts/edge_distances.py $(TOP)/final.gds $(TOP)/views/rosario_bie.lef \
+	  > $(BUILD)/integration/edge_distances.txt; code=$$?; cat $(BUILD)/integration/edge_distances.txt; test $$code -eq 0
 
 test-check-ir:
 	bash scripts/test_check_ir.sh
