@@ -41,6 +41,9 @@ r21  27c13c9     rosario_bie   sign-off   +0.521   0.000    +0.061   0        0 
 r22  203a420     rosario_quad  sign-off   +0.459   0.000    +0.020   0        0     440,012    ``r22_signoff_pass``
 r22  203a420     rosario_bie   sign-off   +0.521   0.000    +0.061   0        0     417,659    ``r22_signoff_pass``
 r22  203a420     whole chip    flat       +0.460   0.000    +0.063   \-       \-    \-         ``r22_signoff_pass``
+r23  68a2aa4     rosario_quad  sign-off   +0.455   0.000    +0.029   0        0     443,378    ``r23_closure_resign``
+r23  68a2aa4     rosario_bie   sign-off   +0.498   0.000    +0.053   0        0     422,848    ``r23_closure_resign``
+r23  68a2aa4     whole chip    flat       +0.448   0.000    +0.051   \-       \-    \-         ``r23_closure_resign``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at

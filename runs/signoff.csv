@@ -6,19 +6,19 @@ rosario_bie,bench_cycles,135513
 rosario_bie,bench_image_cycles,35902
 rosario_bie,bench_workload_end_ns,1.08435e+06
 rosario_bie,bench_workload_start_ns,26131
-rosario_bie,cell_area_um2,417659
+rosario_bie,cell_area_um2,422848
 rosario_bie,core_area_um2,1.09855e+06
 rosario_bie,die_area_um2,7.97969e+06
 rosario_bie,excepted_endpoints,968
 rosario_bie,exceptions,12
-rosario_bie,hold_slack_ns,0.060896
+rosario_bie,hold_slack_ns,0.052932
 rosario_bie,max_delays_ns,8
 rosario_bie,period_ns,8
-rosario_bie,power_mw,222.727
-rosario_bie,setup_slack_ns,0.521171
+rosario_bie,power_mw,222.832
+rosario_bie,setup_slack_ns,0.498125
 rosario_bie,synth_cells,12632
 rosario_bie,timed_endpoints,47670
-rosario_bie,wire_length_um,2.40941e+06
+rosario_bie,wire_length_um,2.39672e+06
 rosario_quad,bench_bist_cycles,11923
 rosario_quad,bench_bist_end_ns,188512
 rosario_quad,bench_bist_start_ns,93132
@@ -26,15 +26,15 @@ rosario_quad,bench_cycles,135513
 rosario_quad,bench_image_cycles,35902
 rosario_quad,bench_workload_end_ns,1.08435e+06
 rosario_quad,bench_workload_start_ns,26131
-rosario_quad,cell_area_um2,440012
+rosario_quad,cell_area_um2,443378
 rosario_quad,core_area_um2,1.61971e+06
 rosario_quad,die_area_um2,1.61971e+06
 rosario_quad,excepted_endpoints,0
 rosario_quad,exceptions,3
-rosario_quad,hold_slack_ns,0.020339
+rosario_quad,hold_slack_ns,0.029166
 rosario_quad,period_ns,8
-rosario_quad,power_mw,46.5404
-rosario_quad,setup_slack_ns,0.459194
+rosario_quad,power_mw,46.5332
+rosario_quad,setup_slack_ns,0.455417
 rosario_quad,synth_cells,24304
 rosario_quad,timed_endpoints,32112
-rosario_quad,wire_length_um,1.41049e+06
+rosario_quad,wire_length_um,1.40352e+06
