@@ -20,12 +20,12 @@ First review
 Id   Severity Failing case                           Fix                                     Covered by
 ==== ======== ====================================== ======================================= ===================================
 R1   serious  A 1,265 x 1,090 um partition at 63%    Outline derived from the measured cell  ``scripts/check_floorplan.tcl`` on
-              leaves 10.9 um2 a cell, below one scan area (about 15 um2 a cell after scan,   the placed partition and top: 63.1%
-              flop (63.5 um2)                        tree and repair)                        and 62.3% (run r22)
+              leaves 10.9 um2 a cell, below one scan area (about 15 um2 a cell after scan,   the placed partition and top: 63.3%
+              flop (63.5 um2)                        tree and repair)                        and 62.5% (run r23)
 R2   serious  IR drop never checked at BIST power,   Each level analysed with workload and   ``make power-runs`` (sign-off's
               which is 150 times the workload at the BIST activity, the worse held to 1.0%   power and IR checks on the workload
               reference banks                        (top) and 0.6% (partition), the scaled  and BIST activities of each level)
-                                                     sum to 2%                               and ``scripts/check_ir.py`` (run r22)
+                                                     sum to 2%                               and ``scripts/check_ir.py`` (run r23)
 R3   serious  The spine's middle band is 85 to 96%   Reference banks against the north and   Placed density map of the top and
               dense with the banks in each half      south edges, APB, TAP and BIST beside   ``scripts/check_floorplan.tcl``
                                                      the south bank
@@ -34,11 +34,11 @@ R4   serious  Writing one reference entry also       A_BM driven by 32-bit halve
 R5   serious  ``apb_addr[11:0]`` reaches only molds  ``apb_addr[13:0]``, store at 0x0000 to  ``test=registers``: mold 15 ring 126
               0 to 7                                 0x1FFF, registers from 0x2000           and the last register
 R6   serious  A lockup latch at the chain end misses Chains end on a flop of the top beside  Shift-mode timing at sign-off (run
-              the 16 ns ``scan_out`` budget          the south scan ports                    r22) and ``scripts/check_floorplan.tcl``
+              the 16 ns ``scan_out`` budget          the south scan ports                    r23) and ``scripts/check_floorplan.tcl``
 R7   serious  Shifting a 0 through the reset         ``bie_reset_sync`` passes its input     ``make scan-sim``: a walking one
               synchronizer resets the core mid-load  through in test mode                    through all 8 chains of the final
                                                                                              netlists, reset synchronizers
-                                                                                             included (run r22)
+                                                                                             included (run r23)
 R8   serious  Back-pressure during a pass loses runs At most K runs a quadrant and ring,     ``test=stalls``
                                                      subtraction passes start only with room
                                                      reserved (see S2)
@@ -46,7 +46,7 @@ R9   serious  ``apb_rst_n`` during a write makes a   Unreset holding registers, 
               phantom write of zeros                 receiver cleared by either reset in the ``test=reset_tap``
                                                      core domain (see S1)
 R10  serious  An ``apb_clk`` flop feeding a ``clk``  ``apb_clk`` flops first in a top        Shift-mode hold at sign-off (run
-              flop in one segment fails shift hold   segment, lockup latch at the change     r22) and ``scripts/check_floorplan.tcl``
+              flop in one segment fails shift hold   segment, lockup latch at the change     r23) and ``scripts/check_floorplan.tcl``
 R11  minor    BIST leaves background patterns as     Reference-invalid status holds          ``test=bist``
               limits and harmonic numbers            ``pix_ready`` low; store access during
                                                      BIST ends with ``apb_slverr``
@@ -57,8 +57,8 @@ R13  minor    71 pixel pins in a 25 um channel mouth About 20 um margin at the d
 R14  minor    A_BIST_EN has no timing arc            Assertion of the idle rule in the bank  Assertion in ``bie_sram_512x64``,
                                                      wrapper                                 ``test=bist``, ``test=reset_tap``
 R15  minor    Hold into the banks rises with clock   Bank clock slew capped, hold planned    ``scripts/check_routed.tcl``: hold
-              slew                                                                           cells 0.65% (partition) and 0.73%
-                                                                                             (top) of cell area (run r22)
+              slew                                                                           cells 0.77% (partition) and 0.47%
+                                                                                             (top) of cell area (run r23)
 ==== ======== ====================================== ======================================= ===================================
 
 Second review
@@ -107,19 +107,19 @@ I3   minor    A setup phase on the first or second   The slave starts an access 
               ``apb_clk`` edge after ``apb_rst_n``   phase once its reset has released       ``test=bist_resets``
               was missed and the access never ended
 I4   serious  Synthesis merged the reset             The bypass is a kit multiplexer cell in Sign-off's crossings check at the
-              synchronizers' test bypass into every  a kept module, selected by test mode    top (run r22)
+              synchronizers' test bypass into every  a kept module, selected by test mode    top (run r23)
               register's reset, so the raw reset
               reached the core in capture mode
 I5   serious  In shift mode the APB receivers' D     Hold from ``apb_clk`` to those D pins   Shift-mode hold at sign-off (run
-              pins read 2.45 ns of hold miss against is dropped in shift mode, where scan    r22); the reason stands in the
+              pins read 2.45 ns of hold miss against is dropped in shift mode, where scan    r23); the reason stands in the
               the later core clock                   enable holds them on their scan input   constraints
 I6   serious  The flow repaired only func mode,      A ``flow`` mode with ``scan_en`` free   Shift-mode hold at sign-off (run
-              where ``scan_en`` is held at 0, so     for every repair stage                  r22)
+              where ``scan_en`` is held at 0, so     for every repair stage                  r23)
               shift paths from ``scan_en`` missed
               hold at the fast corner
 I7   serious  The partition's clock tree took 3.03   Trunk buffers every 250 um instead of   ``make check-clocks`` and ``make
-              ns of insertion, and the top's flat    100 um                                  flat-timing``: 3.67 ns flat at the
-              insertion 5.22 ns, over the 5.1 ns                                             slow corner (run r22)
+              ns of insertion, and the top's flat    100 um                                  flat-timing``: 3.68 ns flat at the
+              insertion 5.22 ns, over the 5.1 ns                                             slow corner (run r23)
               limit
 I8   minor    The equivalence proof at the top lets  Monitor assertions written from the     Every testbench run. Each failed on
               a result-queue read past entry 38 give specification: every result word is     a mutated copy of the RTL: the read
@@ -130,21 +130,34 @@ I8   minor    The equivalence proof at the top lets  Monitor assertions written 
                                                      never shorter than 6 ``apb_clk`` cycles (``test=reset_core``), and a
                                                                                              one-stage acknowledge synchronizer
                                                                                              (every run)
+I9   minor    The worst slew at the top was 2.472 ns The ECO stage judges the 20% slew and   ``make check-margins`` on the final
+              against 2.507 ns, inside the 20% slew  10% load margins on the extracted wires extracted wires of both levels. It
+              margin that every repair keeps: the    after its own routing, and repairs      failed on the r22 layouts (99.3% of
+              ECO counted only real violations, and  again while a pin lies inside them      the slew limit at
+              the repaired 1.44 mm spine net's new                                           ``rebuffer1789/A``); run r23 reads
+              route read 2.13 ns                                                             75.3% (top) and 65.5% (partition)
+I10  minor    Two flops swapped within a chain       The flow writes one chain list for all  ``make scan-sim``: a pattern that
+              against the chain list shifted         eight chains from the final databases,  differs at every position, each
+              correctly, because the scan simulation and the scan simulation checks every    flop checked against its place in
+              took each chain's order from the       flop against it                         the list. It failed on a list with
+              netlist                                                                        two flops swapped
+I11  minor    No run held all five final netlists or A gate-level run of the top's final     ``make bist-gates``: 8 runs in
+              showed a failing bank through the TAP, netlist with the partition's in all     which each of the 18 banks has its
+              and the partition bench saw its four   four places, BIST through the TAP, and  own pattern of fail bits. ``make
+              fail bits only together, so a swap     a bank model that fails chosen          bist-gates-faults``: the runs fail
+              between banks would pass               instances                               on netlist copies with two
+                                                                                             partitions' or two banks' fail bits
+                                                                                             swapped, and on 5 other bad inputs
+I12  minor    The partition's hand-off SDC read the  One plain SDC per mode, written from    ``make handoff``, which lists the
+              sign-off installation's helper and a   the partition's final database as for   eight SDCs in ``SHA256SUMS``
+              mode variable, so another tool could   the top
+              not load it
 ==== ======== ====================================== ======================================= ===================================
 
 
 Known weaknesses
 ----------------
 
-* The scan shift simulation takes each chain's order from the final
-  netlist itself, and the trace compares only each level's flop count with
-  the chain list that the flow wrote. Two flops swapped within a chain
-  against that list would shift correctly and are not detected.
-* Only the partition's BIST bench (``tb/rosario_quad_bist_tb.sv``) sets
-  a fail bit, through the partition's pins. At the top every bank passes
-  its March test in simulation, so no run shows a failing bank reported
-  through the TAP (see I2). The partition bench sees the four fail bits
-  only together, so a swap between banks would pass.
 * The equivalence proof at the top treats a result-queue read past entry 38
   as a don't-care. The testbench stays outside the design and cannot see the
   read pointer, so the bound rests on the monitor's result-stream assertion
@@ -155,6 +168,16 @@ Known weaknesses
   high, or low only until a core reset.
 * The corruption of I1 is not reproduced by any simulation or timing check.
   Only the reload rule covers it.
+* In the RTL benches that sign-off runs, every bank is the kit's model,
+  which never fails a compare, so the main benches show no failing bank
+  reported through the TAP, and the top's mutant 112 survives there. The
+  gate-level BIST runs (I11) show each bank's fail bit through the TAP, but
+  on the final netlists, not on the RTL that the mutants change.
+* A bank capture register that holds an unknown value still makes the
+  collar's compare false in the four-state simulator (I2), so a bank that
+  is never written would not be flagged there. The gate-level BIST runs
+  fail on any unknown fail bit, but their fault bank model makes a compare
+  fail with a known wrong bit, not with an unknown one.
 
 Surviving mutants
 -----------------
@@ -166,7 +189,7 @@ pass control left unreset (91) to the partition's BIST bench
 (``tb/rosario_quad_bist_tb.sv``), which checks that the partition's
 outputs stay idle after reset. Every survivor but the top's 112 is argued
 equivalent at the ports, by reading the RTL, not by proof. The figures are
-those of run r22.
+those of run r23, the same as those of run r22.
 
 ========= ============================================ ==============================================
 Mutant    Change                                       Why no port shows it

@@ -23,9 +23,9 @@ Four banks of 784.48 x 191.34 µm                      600,410
 Core at 63% utilization                               1,619,810
 ===================================================== ============
 
-These are the figures of run r14. On the frozen RTL (run r22) the placed
-partition holds 27,575 cells of 421,743 µm², which fill 63.1% of the same
-core.
+These are the figures of run r14. On the frozen RTL (run r23) the placed
+partition holds 27,710 cells of 424,258 µm², spare cells included, which
+fill 63.3% of the same core.
 
 The partition's height is the one free choice, and it is set so that the
 die comes out at 4:3 once the spine (see below) is sized for the same
@@ -104,8 +104,8 @@ Two reference banks                                   300,205
 Spine at 62% utilization                              1,098,569
 ===================================================== ============
 
-On the frozen RTL (run r22) the placed top holds 16,082 cells of
-383,657 µm², which fill 62.3% of the spine.
+On the frozen RTL (run r23) the placed top holds 16,214 cells of
+385,930 µm², spare cells included, which fill 62.5% of the spine.
 
 With the spine as tall as the core (2,411.64 µm), this gives a width of
 455.53 µm, rounded to 455.52 µm on the site grid. The sizes follow from
@@ -127,7 +127,7 @@ Die                              3,257.76 x  4:3 within 0.3%, 7.98 mm²
 ================================ =========== ===============================
 
 Because the clock tree, hold cells and the antenna diodes at the partition
-pins are added after placement, the routed spine is 65.3% full (run r22).
+pins are added after placement, the routed spine is 65.8% full (run r23).
 
 The partitions sit at the corners of the core, SW in R0, NW in MX, SE in MY
 and NE in R180. The channels and the margins hold no cells. The rows are
@@ -176,8 +176,8 @@ The channel straps are narrower than the 10 µm that the plan estimated,
 because the grid builder drops a strap that comes within about 3.5 µm of a
 partition's abstract or within 2 µm of its partner. The static drop shows
 that the trunks are wide enough. At 1.25 times the larger of the workload
-and BIST power, the top drops 0.678% and the partition 0.029%, 0.707% in
-all against the specification's 2% (run r22, ``make check-ir``). The
+and BIST power, the top drops 0.678% and the partition 0.031%, 0.710% in
+all against the specification's 2% (run r23, ``make check-ir``). The
 spine's taps carry more than four fifths of each rail's current.
 
 Scan
@@ -430,7 +430,8 @@ rounds) while any pin lies inside them. Before that rule, the ECO counted
 only real violations, and the repaired net's new route left 2.472 ns
 against 2.507 ns at sign-off (run r22). ``make check-margins`` prints the
 ten worst pins of each limit on the final extracted wires of each level and
-fails if one lies inside its margin.
+fails if one lies inside its margin. On run r23 the worst slew is 65.5% of its limit in
+the partition and 75.3% at the top, and the worst load 86.5% and 81.7%.
 
 Results at placement
 --------------------

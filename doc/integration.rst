@@ -7,7 +7,7 @@ vertical spine, the spine's logic and its two reference banks, and the 16
 pixel banks inside the partitions. You place it from its abstract and its
 merged GDS, and time it from its Liberty views, or flat from its netlists
 and extracted wires. Every figure below comes from the final layouts of run
-r22, which passed sign-off at both levels, unless it names another source.
+r23, which passed sign-off at both levels, unless it names another source.
 
 Outline
 -------
@@ -84,7 +84,8 @@ the outline, provided that its shapes keep the kit's spacing from the
 block's own shapes. The clearance on each layer was derived as follows:
 
 #. The distance from each edge to the nearest block shape was measured in
-   the final GDS on each metal layer (run r22).
+   the final GDS on each metal layer by ``scripts/edge_distances.py``
+   (run r23, ``make integration-figures``).
 #. The kit's spacing for the layer was taken from the technology LEF and
    the kit's DRC rules. On Metal1 to Metal5 it is 0.60 µm at most, where
    one of the shapes is wider than 10 µm over a parallel run of more than
@@ -96,14 +97,14 @@ block's own shapes. The clearance on each layer was derived as follows:
    no clearance is needed.
 
 ========== ==================================== ========== ====================
-Layer      Nearest block shape (run r22)        Spacing    Clearance the chip
+Layer      Nearest block shape (run r23)        Spacing    Clearance the chip
                                                 (µm)       leaves (µm)
 ========== ==================================== ========== ====================
 Metal1     18.68 µm in, north and south         0.60       none
 Metal2     0.70 µm in, south                    0.60       none
 Metal3     pins at the west and east edges,     0.24       0.24 at the west and
-           0.74 µm in at the south                         east edges
-Metal4     pins at the south edge, 0.86 µm in   0.24       0.24 at the south
+           0.73 µm in at the south                         east edges
+Metal4     pins at the south edge, 0.38 µm in   0.24       0.24 at the south
            at the west and east                            edge
 Metal5     0.74 µm in, south                    0.60       none
 TopMetal1  taps and trunk ends at the north     1.64       1.64 at the north
@@ -112,6 +113,9 @@ TopMetal1  taps and trunk ends at the north     1.64       1.64 at the north
 TopMetal2  25.24 µm in, north                   5.00       none
 ========== ==================================== ========== ====================
 
+On Metal4 the shapes 0.38 µm in from the west and east edges are the
+router's 0.2 µm jogs beside the pixel and result pins, at most 3.6 µm long,
+so the 0.60 µm rule cannot apply to them and 0.24 µm does.
 The TopMetal2 figure is the kit's recommended spacing for lines wider than
 5 µm over a run of more than 50 µm, and its plain spacing is 2.00 µm. The
 chip's wires that land on a pin or a tap are exempt from the clearance, but
@@ -125,7 +129,7 @@ Clocks
 register and every bank's ``A_CLK``. The insertion delay below runs from the
 ``clk`` pin, driven by the ``sg13g2_buf_4`` that the constraints assume, to
 each sink. It was measured flat across the hierarchy, with both levels'
-final netlists, their extracted wires and 5% OCV, in every mode (run r22).
+final netlists, their extracted wires and 5% OCV, in every mode (run r23).
 The earliest figure is the smallest early arrival and the latest the
 largest late arrival at any sink. The mean latency of a sink lies midway
 between its early and late arrival, and the skew is the spread of the mean
@@ -135,14 +139,14 @@ latency over all sinks.
 Mode    Corner Earliest  Latest   Mean latency   Skew  Banks, mean
                 (ns)      (ns)     (ns)           (ns)  (ns)
 ======= ====== ========= ======== ============== ===== ==============
-func    slow   2.910     3.669    3.063 to 3.495 0.431 3.063 to 3.221
-func    fast   1.226     1.527    1.290 to 1.454 0.164 1.290 to 1.324
-shift   slow   2.910     3.669    3.063 to 3.495 0.431 3.063 to 3.221
-shift   fast   1.226     1.527    1.290 to 1.454 0.164 1.290 to 1.324
-capture slow   2.910     3.669    3.063 to 3.495 0.431 3.063 to 3.221
-capture fast   1.226     1.527    1.290 to 1.454 0.164 1.290 to 1.324
-bist    slow   2.910     3.669    3.063 to 3.495 0.431 3.063 to 3.221
-bist    fast   1.226     1.527    1.290 to 1.454 0.164 1.290 to 1.324
+func    slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
+func    fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
+shift   slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
+shift   fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
+capture slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
+capture fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
+bist    slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
+bist    fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
 ======= ====== ========= ======== ============== ===== ==============
 
 The clock paths do not change with the mode, so the four modes give the
@@ -152,17 +156,17 @@ same figures. The block meets both of the specification's clock targets
 * The insertion delay of at most 5.1 ns bounds the latest arrival at every
   flop and bank, counted from the ``clk`` pin. It caps the latency that the
   chip's tree must match at the camera-interface and reject-timing blocks,
-  which share the clock root with this block. The block reaches 3.669 ns at
+  which share the clock root with this block. The block reaches 3.680 ns at
   the slow corner.
 * The skew of at most 0.8 ns bounds the spread of mean latency over every
   flop and bank of the block, the partitions' included. The block reaches
-  0.431 ns at the slow corner.
+  0.459 ns at the slow corner.
 
 The pixel and result budgets count from the clock at a reference register,
 which the hand-off SDC names in each ``-reference_pin``. It is the top's
 register whose latency lies nearest the mean of the top's own registers,
-and its mean latency in the flat timing is 3.231 ns at the slow corner and
-1.331 ns at the fast corner (run r22). You should bring the
+and its mean latency in the flat timing is 3.368 ns at the slow corner and
+1.412 ns at the fast corner (run r23). You should bring the
 camera-interface and reject-timing registers to that latency from the
 common root. Any difference moves the
 budgets of ``pix_*`` and ``res_*`` by the same amount. Each Liberty view
@@ -171,16 +175,16 @@ function of the slew at the pin, for a chip-level tree builder that reads
 only the views.
 
 ``apb_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other in
-the func, capture and bist modes. Their trees inside the block reach 0.515
-and 1.912 ns at the slow corner, with 0.015 and 0.061 ns of skew (run r22),
+the func, capture and bist modes. Their trees inside the block reach 0.527
+and 1.619 ns at the slow corner, with 0.022 and 0.075 ns of skew (run r23),
 and they need no balancing with ``clk``. In shift mode the tester runs
 ``apb_clk`` at the shift rate (40 ns), in phase with ``clk``, because the
 chains pass from the ``apb_clk`` flops into the ``clk`` flops through a
 lockup latch. The constraints then time the two clocks as one. The flat
-timing in shift mode leaves 1.266 ns of hold slack at the fast corner on
-the paths from ``clk`` into ``apb_clk`` flops and at least 14.8 ns of setup
-slack between the clocks (run r22). The chip must therefore deliver
-``apb_clk`` to its pin no later than 1.266 ns after ``clk`` reaches its
+timing in shift mode leaves 1.319 ns of hold slack at the fast corner on
+the paths from ``clk`` into ``apb_clk`` flops and at least 14.9 ns of setup
+slack between the clocks (run r23). The chip must therefore deliver
+``apb_clk`` to its pin no later than 1.319 ns after ``clk`` reaches its
 own pin in shift mode.
 
 Resets
@@ -225,7 +229,7 @@ Port budgets
 ------------
 
 The block was closed against these budgets, from its sign-off limits and
-configuration (run r22). Each figure is the delay outside the block, from
+configuration (run r23). Each figure is the delay outside the block, from
 the clock edge at the reference register to the pin for an input and from
 the pin to the next register for an output, so the block took the rest of
 the period. Every minimum budget is 0 ns, so the block meets hold even where
@@ -283,9 +287,9 @@ set in the sign-off configuration, so sign-off fed each rail over these
 pins, all at the same ideal supply.
 
 The currents below are 1.25 times the larger power of the whole block. The
-BIST run draws 222.73 mW, with each partition counted at its workload power
-of 46.54 mW, and the workload run 206.52 mW (run r22). At 1.25 x 222.73 mW
-and 1.20 V each rail carries 232.0 mA, 38.7 mA a tap on average. The share
+BIST run draws 222.83 mW, with each partition counted at its workload power
+of 46.53 mW, and the workload run 206.64 mW (run r23). At 1.25 x 222.83 mW
+and 1.20 V each rail carries 232.1 mA, 38.7 mA a tap on average. The share
 of each tap comes from the static drop analysis of the BIST run, scaled by
 1.25:
 
@@ -294,7 +298,7 @@ Trunk        Edge   ``VDD`` shapes, x (µm)        ``VSS`` shapes, x (µm)      
                                                                                 (mA)    (mA)
 ============ ====== ============================= ============================= ======= =======
 West channel south  1,379.64 to 1,386.64          1,390.64 to 1,397.64          8.8     11.9
-Spine        south  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       86.1    95.0
+Spine        south  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       86.2    95.1
                     1,812.83                      1,845.37
 East channel south  1,860.12 to 1,867.12          1,871.12 to 1,878.12          7.9     9.9
 West channel north  1,379.64 to 1,386.64          1,390.64 to 1,397.64          11.2    10.7
@@ -307,20 +311,20 @@ The spine's taps carry more than four fifths of the current, so the chip's
 straps to them must be the widest.
 
 The static drop inside the block, summed over the levels at 1.25 times each
-level's larger power, is 0.707% (8.48 mV at 1.20 V) against the
+level's larger power, is 0.710% (8.52 mV at 1.20 V) against the
 specification's 2% (Budgets section of the Rosario-BIE specification). The
-partition takes 0.029% and the top 0.678% (run r22, ``make power-runs`` and
+partition takes 0.031% and the top 0.678% (run r23, ``make power-runs`` and
 ``make check-ir``):
 
 ================ ============ ============ =================== ===========
 Level            Workload     BIST         Drop at 1.25 x the  Limit
                  (mW, drop)   (mW, drop)   larger power
 ================ ============ ============ =================== ===========
-``rosario_quad`` 46.54,       42.51,       0.029%              0.6%
-                 0.021%       0.021%
-``rosario_bie``  206.52,      222.73,      0.678%              1.0%
+``rosario_quad`` 46.53,       42.49,       0.031%              0.6%
+                 0.022%       0.023%
+``rosario_bie``  206.64,      222.83,      0.678%              1.0%
                  0.503%       0.526%
-Sum                                        0.707%              2%
+Sum                                        0.710%              2%
 ================ ============ ============ =================== ===========
 
 Power and drop were analysed at the typical corner (1.20 V, 25 °C). Because
@@ -333,7 +337,7 @@ remaining 1.29% (15.5 mV) up to the taps.
 Sign-off does not analyse current density, so electromigration was not
 checked in the block or at its taps. The largest current in one segment of
 the block's grid was 19.3 mA on a spine strap of ``VDD`` next to its south
-tap, in the BIST run before the factor of 1.25 (run r22). You must check
+tap, in the BIST run before the factor of 1.25 (run r23). You must check
 the chip's straps to the taps against the kit's current limits.
 
 Fill and density
@@ -347,8 +351,8 @@ the kit's density rules for the whole die.
 The block's SPEF and Liberty views were extracted without fill, so they
 leave out the fill's capacitance. Fill adds capacitance to the block's wires
 and takes from its margins, of which the thinnest are the partition's
-setup slack of +0.459 ns at the slow corner and its hold slack of
-+0.020 ns at the fast corner (run r22 sign-off). You should extract the
+setup slack of +0.455 ns at the slow corner and its hold slack of
++0.029 ns at the fast corner (run r23 sign-off). You should extract the
 block again with the chip's fill and time it flat in all four modes before
 tape-out.
 
@@ -369,11 +373,10 @@ these figures. An input without a diode states no diffusion area, and where
 the chip's wire on it breaks the ratio, the chip adds a diode on its own
 side of the pin.
 
-Inside, the block holds ``sg13g2_antennanp`` diodes: 2,283 in the top's
-final netlist and 1 in the partition's, 2,287 in all with four copies (run
-r22). Of the top's diodes, 24 sit on its own input ports (19 on
-``pix_data``, 2 on ``pix_mold``, and one each on ``pix_valid``, ``clk`` and
-``tap_tck``). The others stand beside the partitions' inputs and the gates
+Inside, the block holds 2,283 ``sg13g2_antennanp`` diodes, all in the
+top's final netlist; the partition's final netlist holds none (run r23).
+Of the top's diodes, 19 sit on its own input ports (15 on ``pix_data``, 2
+on ``pix_mold``, and one each on ``pix_valid`` and ``tap_tck``). The others stand beside the partitions' inputs and the gates
 that the partitions' outputs drive, or were added by the antenna repair
 after global routing.
 
@@ -381,8 +384,8 @@ Spare cells
 -----------
 
 The flow places groups of spare cells over the rows of both levels, with
-instance names that begin with ``spare_``. The layouts of run r22 predate
-them. Every input of a spare cell is tied low by a tie cell of its group,
+instance names that begin with ``spare_``: 135 cells in each partition
+and 120 at the top, 660 in all (run r23). Every input of a spare cell is tied low by a tie cell of its group,
 its outputs are open, and no spare cell is on a scan chain. The cells of a
 group and the groups' places are given in the Spare cells section of the
 Rosario-BIE floorplan.
@@ -449,5 +452,5 @@ To time the block flat inside the chip, read both netlists, link
 partition's SPEF once for each of ``u_quad_sw``, ``u_quad_nw``,
 ``u_quad_ne`` and ``u_quad_se`` with that instance as its path. This is
 what ``make flat-timing`` does for each mode at the slow and fast corners,
-and its figures for run r22 are those of the Clocks section. To check a
+and its figures for run r23 are those of the Clocks section. To check a
 copy of the hand-off, run ``sha256sum -c SHA256SUMS`` in its folder.

@@ -278,10 +278,16 @@ that reads the tables of this page and applies them as they stand. Over
 nine phases of ``clk`` against TCK, done rose 82,081 to 82,088 ns after the
 start and reached the TAP 1,643 TCK cycles after it. A result read after
 1,640 idle cycles read ``0x40000``, and one after 1,641 read ``0x80000``.
-The top-level testbench's ``FIGURE bist_cycles`` (11,923 in run r22)
+The top-level testbench's ``FIGURE bist_cycles`` (11,923 in runs r22 and r23)
 counts from the APB status read that first shows BIST active to the one
 that first shows it ended, and that read waits for a TAP poll made every
 1,500 cycles, so it is an upper bound and not the run time.
+
+The gate-level BIST runs (``make bist-gates``, run r23) apply these
+sequences to the top's final netlist with the partition's final netlist in
+all four places. There the partition's pins saw ``bist_en`` high for 10,243
+``clk`` cycles and 10,240 bank operations, and the status poll, repeated with no idle cycles between polls, first
+read done at its 67th poll, 10,331 cycles after the start.
 
 The run time scales with the ``clk`` period. At another TCK period, the
 result read's Capture-DR must come at least 82.1 µs plus three TCK cycles
@@ -300,7 +306,8 @@ whose names begin with ``spare_``, are on none. Chain i runs from
 a segment of the top to ``scan_out[i]``. Each partition segment ends in a
 lockup latch. A top segment that holds ``apb_clk`` flops takes them first
 and has one more latch where the clock changes to ``clk`` (chain 0 in run
-r22). A latch adds no shift cycle. These are the lengths of run r22:
+r23). A latch adds no shift cycle. These are the lengths of run r23, the
+same as those of run r22:
 
 ===== ================= ===== ============== ============
 Chain Partition segment Top   Lockup latches Shift cycles
@@ -421,14 +428,14 @@ registers within 8 ns. In func and bist its release is synchronized in its
 own domain, and in shift and capture it is held high and not timed, so you
 change the resets there only while the clocks stand still.
 
-The mean clock arrivals of run r22 are:
+The mean clock arrivals of run r23, from the top's sign-off, are:
 
 =========== ======== ======== ========
 Clock       Slow     Typical  Fast
 =========== ======== ======== ========
-``clk``     3.266 ns 2.031 ns 1.352 ns
-``apb_clk`` 0.455 ns 0.284 ns 0.190 ns
-``tap_tck`` 1.688 ns 1.047 ns 0.700 ns
+``clk``     3.294 ns 2.058 ns 1.385 ns
+``apb_clk`` 0.463 ns 0.290 ns 0.194 ns
+``tap_tck`` 1.425 ns 0.888 ns 0.596 ns
 =========== ======== ======== ========
 
 Counted from the rising edge at the pins, with the slow arrival for the
@@ -440,8 +447,8 @@ Pins                                Window                    This page's tester
 =================================== ========================= ========================
 ``scan_en``, ``scan_in`` in shift   change 3.3 to 17.3 ns     10 ns
 ``scan_out`` in shift               valid 27.3 to 41.3 ns     35 ns
-``tap_tms``, ``tap_tdi``            change 1.7 to 20.7 ns     10 ns
-``tap_tdo``                         valid 31.7 to 75 ns       45 ns
+``tap_tms``, ``tap_tdi``            change 1.5 to 20.5 ns     10 ns
+``tap_tdo``                         valid 31.5 to 75 ns       45 ns
 =================================== ========================= ========================
 
 The windows take no account of the 250 ps setup uncertainty or of the
