@@ -44,6 +44,7 @@ r22  203a420     whole chip    flat       +0.460   0.000    +0.063   \-       \-
 r23  68a2aa4     rosario_quad  sign-off   +0.455   0.000    +0.029   0        0     443,378    ``r23_closure_resign``
 r23  68a2aa4     rosario_bie   sign-off   +0.498   0.000    +0.053   0        0     422,848    ``r23_closure_resign``
 r23  68a2aa4     whole chip    flat       +0.448   0.000    +0.051   \-       \-    \-         ``r23_closure_resign``
+r24  87be6c7     both          release    as r23   as r23   as r23   0        0     as r23     ``r24_release``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
