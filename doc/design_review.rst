@@ -135,7 +135,7 @@ I9   minor    The worst slew at the top was 2.472 ns The ECO stage judges the 20
               margin that every repair keeps: the    after its own routing, and repairs      failed on the r22 layouts (99.3% of
               ECO counted only real violations, and  again while a pin lies inside them      the slew limit at
               the repaired 1.44 mm spine net's new                                           ``rebuffer1789/A``); run r23 reads
-              route read 2.13 ns                                                             75.3% (top) and 65.5% (partition)
+              route read 2.49 ns                                                             75.3% (top) and 65.5% (partition)
 I10  minor    Two flops swapped within a chain       The flow writes one chain list for all  ``make scan-sim``: a pattern that
               against the chain list shifted         eight chains from the final databases,  differs at every position, each
               correctly, because the scan simulation and the scan simulation checks every    flop checked against its place in
