@@ -19,7 +19,8 @@ checkout's ``signoff lock`` passed (2 of 2 files). Both levels passed the
 outline goals. Sign-off noted that the kit's extra DRC rules are not run
 for a release of over 10,000 cells, and that density is not checked.
 
-The commits after 87be6c7 change only the README and this record.
+The commits after 87be6c7 change only documents: the README, this record
+and the design review.
 
 CI from an empty build folder
 -----------------------------
