@@ -157,7 +157,7 @@ simulate() {
   [ "$faults" != - ] && plusargs+=(+bist_fault="$faults")
   [ -n "$extra" ] && read -r -a more <<< "$extra" && plusargs+=("${more[@]}")
   # The cells carry only zero delays, so the run checks values and connections but no timing.
-  timeout "${BIST_TIMEOUT_S:-300}" poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --top rosario_bist_tb --seed 1 \
+  timeout "${BIST_TIMEOUT_S:-300}" poppy sim -DFUNCTIONAL -DCLK_PERIOD_NS="${CORE_PERIOD:-8.0}" --timescale 1ns/1ps -nospecify --top rosario_bist_tb --seed 1 \
     --threads 1 --build-threads 1 --cache "$folder/cache" \
     -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" -v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "${models[@]}" "$quad_netlist" "$top_netlist" $bench/rosario_bist_fault_pkg.sv $bench/rosario_bist_tb.sv \

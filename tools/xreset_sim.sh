@@ -75,7 +75,7 @@ options=()
 [ "$view" = netlist ] && options+=(-nospecify)
 start=$(date +%s)
 echo "xreset_sim $view: simulating, log in $work/sim.log"
-poppy sim -DFUNCTIONAL --timescale 1ns/1ps "${options[@]}" --top rosario_xreset_tb --seed 1 --threads 1 \
+poppy sim -DFUNCTIONAL -DCLK_PERIOD_NS="${CORE_PERIOD:-8.0}" --timescale 1ns/1ps "${options[@]}" --top rosario_xreset_tb --seed 1 --threads 1 \
   --build-threads 4 --cache "$work/cache" -f "$list" > "$work/sim.log" 2>&1
 code=$?
 seconds=$(( $(date +%s) - start ))
