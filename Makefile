@@ -2,6 +2,33 @@
 
 BUILD ?= build
 SIGNOFF ?= signoff
+
+# Part
+# make alone builds and signs the 125 MHz part (core clock 8 ns) in $(BUILD). GRADE=133 builds the 133 MHz speed grade
+# (7.5 ns) from the same sources in a folder of its own, $(BUILD)/grade_133, and signs it with the levels
+# rosario_quad_133 and rosario_bie_133.
+GRADE ?=
+ifeq ($(GRADE),)
+CORE_PERIOD := 8.0
+LEVEL_SUFFIX :=
+else ifeq ($(GRADE),133)
+CORE_PERIOD := 7.5
+LEVEL_SUFFIX := _133
+PART_125_BUILD := $(BUILD)
+BUILD := $(BUILD)/grade_133
+else
+$(error GRADE must be empty, for the 125 MHz part, or 133)
+endif
+export GRADE CORE_PERIOD
+
+# The part's record, an input of every stage, so that a stage reruns when the part changes
+PART_FILE := $(BUILD)/part.txt
+PART_TEXT := grade=$(GRADE) core_period_ns=$(CORE_PERIOD)
+$(shell mkdir -p $(BUILD) && { test "$$(cat $(PART_FILE) 2>/dev/null)" = "$(PART_TEXT)" || echo "$(PART_TEXT)" > $(PART_FILE); })
+
+# Sign-off configuration and report folder of a level
+level_config = signoff/$(1)$(LEVEL_SUFFIX).toml
+level_out = $(BUILD)/signoff/$(1)$(LEVEL_SUFFIX)
 SIGNOFF_CORES ?= 4
 PYTHON_EXE ?= python3
 
@@ -10,7 +37,7 @@ include tools/tools.mk
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
-        check-routed power-runs check-ir test-check-ir pictures \
+        check-routed power-runs check-ir test-check-ir pictures level-timing trial-timing check-layouts-1.0 \
         design-checks-quad design-checks-top ci-layout check-margins scan-list bist-gates integration-figures \
         bist-gates-faults
 
@@ -27,7 +54,7 @@ inputs_sum = cat $(1) | sha256sum | cut -d' ' -f1
 unchanged = test -s $(3) && test "$$($(call inputs_sum,$(2)))" = "$$(cat $(1) 2>/dev/null)" && echo "$(notdir $(3)): inputs unchanged"
 stamp = $(call inputs_sum,$(2)) > $(1)
 
-SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk /opt/signoff/sdc.tcl $(PART_FILE)
 
 # Partition synthesis
 QUAD_SYNTH := $(BUILD)/rosario_quad/synth
@@ -107,7 +134,7 @@ design-checks: design-checks-quad design-checks-top
 
 design-checks-quad design-checks-top:
 	@level=$(if $(filter design-checks-quad,$@),rosario_quad,rosario_bie); \
-	$(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_CHECKS) -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run $(call level_config,$$level) --only $(DESIGN_CHECKS) -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/$$level
 
 # Constraints before routing, on the placed DEF where the flow exists, else on the netlist
@@ -126,7 +153,7 @@ early-quad early-top:
 	view=$(BUILD)/$$level/place.def; \
 	test -f $$view || view=$(BUILD)/$$level/synth/$$level.v; \
 	echo "$@: $$level on $$view"; \
-	$(SIGNOFF) run signoff/$$level.toml --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
+	$(SIGNOFF) run $(call level_config,$$level) --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
 
 # Top views: the abstract, one timing view a corner and one plain SDC a mode, each in a session of its own
 views-top: final-top $(TOP)/views.stamp
@@ -179,6 +206,47 @@ flat-timing: parasitics
 	done; \
 	test $$failed -eq 0 || { echo "flat-timing: $$failed sessions failed"; exit 1; }
 
+# Each level's timing on its extracted wires by path class, one session for each level, mode and corner
+# level_times runs the sessions on the final databases in the folder given first, at this part's core period, and writes
+# the reports under the folder given second.
+level_times = failed=0; \
+	for level in rosario_quad rosario_bie; do \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      mkdir -p $(2); log=$(2)/$${level}_$${mode}_$$corner.log; \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner BUILD_DIR=$(1) TIMING_DIR=$(2) $(PNR) scripts/level_timing.tcl > $$log 2>&1 \
+	        || { failed=$$((failed + 1)); tail -n 5 $$log; }; \
+	      grep '^timing\.' $$log; \
+	    done; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "level timing: $$failed sessions failed"; exit 1; }
+
+level-timing: parasitics
+	@$(call level_times,$(BUILD),$(BUILD)/timing)
+
+# Trial timing of the grade: the 125 MHz part's final databases and wires, timed at the grade's period, by level and flat
+trial-timing:
+	@test "$(GRADE)" = 133 || { echo "trial-timing: run it with GRADE=133"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE= BUILD=$(PART_125_BUILD) parasitics
+	@$(call level_times,$(PART_125_BUILD),$(BUILD)/trial/levels)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    mkdir -p $(BUILD)/trial/flat; log=$(BUILD)/trial/flat/$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner BUILD_DIR=$(PART_125_BUILD) FLAT_DIR=$(BUILD)/trial/flat $(PNR) scripts/flat_timing.tcl > $$log 2>&1; \
+	    grep -q '^flat: flat\.' $$log || { failed=$$((failed + 1)); tail -n 5 $$log; }; \
+	    grep -e '^figure' -e '^flat: flat\.' -e '^flat: class' -e '^flat: all' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "trial-timing: $$failed flat sessions did not finish"; exit 1; }
+
+# The 125 MHz part's layouts against release 1.0's, by a digest of each GDS without its dates
+check-layouts-1.0: final-quad final-top
+	@test -z "$(GRADE)" || { echo "check-layouts-1.0: the grade has layouts of its own; run it without GRADE"; exit 1; }
+	python3 scripts/layout_digest.py --check runs/release_1.0_layouts.txt \
+	  rosario_quad=$(QUAD)/final.gds rosario_bie=$(TOP)/final.gds
+
 # Hold cells, scan wire, utilization and channels of the final databases
 check-routed: final-quad final-top
 	@failed=0; \
@@ -205,10 +273,10 @@ power_args = -D power_run=test=$(1),seed=$(2) -D power_from=$(1)_start_ns -D pow
 power-runs: final-quad final-top views-quad
 	@mkdir -p $(POWER_RUNS); pids=""; \
 	for level in rosario_quad rosario_bie; do \
-	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  $(SIGNOFF) run $(call level_config,$$level) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	    $(call power_args,workload,1) --out $(POWER_RUNS)/$${level}_workload > $(POWER_RUNS)/$${level}_workload.log 2>&1 & \
 	  pids="$$pids $$!"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  $(SIGNOFF) run $(call level_config,$$level) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	    $(call power_args,bist,2) --out $(POWER_RUNS)/$${level}_bist > $(POWER_RUNS)/$${level}_bist.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -265,7 +333,7 @@ pictures: final-quad final-top
 # The sign-off checks of the sources take most of the time, so each level's runs beside the layout steps, with a log
 # for each lane.
 CI_LANES := design-checks-quad design-checks-top ci-layout
-CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
+CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top check-layouts-1.0 early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
             bist-gates-faults xreset-rtl xreset-netlist test-check-ir flat-timing handoff
 
@@ -295,7 +363,7 @@ ci-layout:
 # Full sign-off, partition first, then the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
-SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
+SIGNOFF_CHECKS := $(if $(GRADE),,check-layouts-1.0) check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
                   bist-gates-faults xreset-rtl \
                   xreset-netlist flat-timing power-runs check-ir integration-figures handoff
 
@@ -303,7 +371,7 @@ signoff: final-quad final-top views-top
 	@failed=""; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run $(call level_config,$$level) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(if $(GRADE),--out $(call level_out,$$level)) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \

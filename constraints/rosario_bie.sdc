@@ -13,7 +13,12 @@ if {![info exists port_drivers]} {
 }
 
 # Core clock
-set clk_period 8.0
+# The core period is the part's: 8 ns for the 125 MHz part and 7.5 ns for the 133 MHz speed grade. Sign-off sets it as a
+# variable, and the flow and synthesis in CORE_PERIOD; without either it is the 125 MHz part's.
+if {![info exists core_period]} {
+  set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.0}]
+}
+set clk_period $core_period
 if {$mode eq "shift"} {
   set clk_period 40.0
 }
@@ -105,8 +110,9 @@ set_output_delay {*}$tap -max 20.0 [get_ports tap_tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports tap_tdo]
 
 # Scan, south edge
-# The scan ports keep the shift budget's share of the period (16 ns of 40) in every mode, so they stay constrained where they idle.
-set scan_budget [expr {0.4 * $clk_period}]
+# The scan ports take 16 ns of the 40 ns shift period, and 3.2 ns where they idle, in every part, so that they stay
+# constrained there.
+set scan_budget [expr {$mode eq "shift" ? 16.0 : 3.2}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
@@ -115,7 +121,7 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Asynchronous resets
 # Each reset asserts at once and is released through a synchronizer in its own domain, so only its delay to the synchronizers is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # Hold does not apply to an asynchronous input.
 set_false_path -hold -from $resets
 
@@ -126,11 +132,11 @@ if {$mode eq "shift"} {
   # Time apb_clk with clk in shift mode, where both run in phase and the chains pass from apb_clk flops to core flops through a lockup latch that needs its setup and hold checks.
   set foreign_clocks [get_clocks tap_tck]
 }
-set_max_delay 8.0 -ignore_clock_latency -from $foreign_clocks -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $foreign_clocks -to [get_clocks clk]
 # Hold does not apply between asynchronous clocks.
 set_false_path -hold -from $foreign_clocks -to [get_clocks clk]
 # The core answers through synchronizers in the APB and TAP domains.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $foreign_clocks
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $foreign_clocks
 # Hold does not apply between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to $foreign_clocks
 

@@ -13,7 +13,12 @@ if {![info exists port_drivers]} {
 }
 
 # Core clock
-set clk_period 8.0
+# The core period is the part's: 8 ns for the 125 MHz part and 7.5 ns for the 133 MHz speed grade. Sign-off sets it as a
+# variable, and the flow and synthesis in CORE_PERIOD; without either it is the 125 MHz part's.
+if {![info exists core_period]} {
+  set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.0}]
+}
+set clk_period $core_period
 if {$mode eq "shift"} {
   set clk_period 40.0
 }
@@ -49,13 +54,15 @@ if {$port_drivers} {
 set_load 0.020 [all_outputs]
 
 # Port budgets
-# Every port is registered at the pin, so the partition takes half the period and leaves the other half to the top's wires.
+# Every port is registered at the pin, so the partition takes half the core period and leaves the other half to the top's
+# wires: 4.0 ns of 8, and 3.75 of 7.5.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 4.0 $inputs
+set port_budget [expr {$core_period / 2.0}]
+set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 4.0 [all_outputs]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # Scan outputs

@@ -8,7 +8,7 @@ TOP := $(BUILD)/rosario_bie
 QUAD_NETLIST ?= $(QUAD)/synth/rosario_quad.v
 TOP_NETLIST ?= $(TOP)/synth/rosario_bie.v
 # The extraction for hand-off and flat timing reads the final databases, so it is left out of the stages' inputs.
-FLOW_COMMON := $(sort $(filter-out flow/common/parasitics.tcl,$(wildcard flow/common/*.tcl))) /opt/signoff/sdc.tcl
+FLOW_COMMON := $(sort $(filter-out flow/common/parasitics.tcl,$(wildcard flow/common/*.tcl))) /opt/signoff/sdc.tcl $(PART_FILE)
 GDS_MERGE_SCRIPT := flow/common/merge_gds.py
 QUAD_VIEWS := $(QUAD)/views/rosario_quad.lef $(foreach corner,slow typ fast,$(QUAD)/views/rosario_quad_$(corner).lib)
 

@@ -1,6 +1,7 @@
 # Flat timing and clocks across the hierarchy
 
 source flow/common/kit.tcl
+source scripts/path_classes.tcl
 
 # Choose the mode, corner and partition views
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
@@ -11,7 +12,7 @@ if {$mode ni {func shift capture bist} || $corner ni {slow fast} || $partitions 
   exit 1
 }
 set prefix [expr {$partitions eq "netlists" ? "flat" : "views"}].$mode.$corner
-set out $build_dir/flat/${partitions}_${mode}_$corner
+set out [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "$build_dir/flat"}]/${partitions}_${mode}_$corner
 file mkdir $out
 set started [clock seconds]
 set misses 0
@@ -163,6 +164,7 @@ if {[catch {
   give_up "can't read the constraints in $mode mode ($message)"
 }
 progress "constrained $mode mode"
+puts "flat: core period $core_period ns"
 
 # Report setup and hold
 foreach {side check} {setup max hold min} {
@@ -181,6 +183,12 @@ foreach {side check} {setup max hold min} {
   judge ${side}_violations $violations [expr {$violations == 0}] "at most 0"
 }
 progress "timed setup and hold"
+
+# Report the worst paths by class
+# A class can have no path in a mode, such as the resets under case analysis in the scan modes.
+report_endpoint_counts flat
+set empty [report_path_classes $out flat]
+progress "reported the path classes, $empty of them with no path in this mode"
 
 # Report the worst paths across the partition pins
 set boundary [get_pins [lmap instance $instances {string cat $instance /*}]]

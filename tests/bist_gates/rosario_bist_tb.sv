@@ -6,7 +6,11 @@ module rosario_bist_tb;
 
   import rosario_bist_fault_pkg::*;
 
-  localparam realtime CLK_PERIOD = 8ns;
+  // The core period is the part's: 8 ns for the 125 MHz part, 7.5 ns for the 133 MHz grade, given as CLK_PERIOD_NS
+`ifndef CLK_PERIOD_NS
+  `define CLK_PERIOD_NS 8.0
+`endif
+  localparam realtime CLK_PERIOD = `CLK_PERIOD_NS * 1ns;
   localparam realtime APB_PERIOD = 20ns;
   localparam realtime TCK_PERIOD = 50ns;
   localparam logic [31:0] IDCODE = 32'h1B1E_0001;
@@ -219,6 +223,7 @@ module rosario_bist_tb;
     if (!$value$plusargs("run=%s", run_name)) begin
       run_name = "unnamed";
     end
+    $display("bist_gates: clk period %.2f ns", CLK_PERIOD / 1ns);
     if (!$value$plusargs("bank_model=%s", bank_model) || (bank_model != "kit" && bank_model != "fault")) begin
       $display("BIST FAIL: +bank_model must be kit or fault");
       $finish;

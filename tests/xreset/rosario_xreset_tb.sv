@@ -4,7 +4,11 @@
 
 module rosario_xreset_tb;
 
-  localparam realtime CLK_PERIOD = 8ns;
+  // The core period is the part's: 8 ns for the 125 MHz part, 7.5 ns for the 133 MHz grade, given as CLK_PERIOD_NS
+`ifndef CLK_PERIOD_NS
+  `define CLK_PERIOD_NS 8.0
+`endif
+  localparam realtime CLK_PERIOD = `CLK_PERIOD_NS * 1ns;
   localparam realtime APB_PERIOD = 20ns;
   localparam realtime TCK_PERIOD = 50ns;
   localparam int CORE_RESET_CYCLES = 8;
