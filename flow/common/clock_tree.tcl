@@ -1,5 +1,7 @@
 # Clock tree steps
 
+source [file dirname [info script]]/bank_reads.tcl
+
 # Build the tree on every clock and check the banks' clock slew
 proc build_clock_tree {out max_skew} {
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance cts_max_slew
@@ -9,6 +11,7 @@ proc build_clock_tree {out max_skew} {
     -max_slew $cts_max_slew -max_skew $max_skew
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  schedule_bank_clocks [dict get $::bank_clock_advance $::level]
   report_clock_tree $out cts
   check_bank_clock_slew
 }

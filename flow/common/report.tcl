@@ -1,10 +1,16 @@
 # Placement and reports
 
-# Place globally, timing-driven where the placer accepts it
+# Place globally, timing-driven where the placer accepts it, and routability-driven where the part's settings ask
 proc place_global {density} {
-  if {[catch {global_placement -timing_driven -density $density} message]} {
+  set routability {}
+  set aim [dict get $::place_routability_aim $::level]
+  if {$aim > 0} {
+    set routability [list -routability_driven -routability_target_rc_metric $aim]
+  }
+  figure routability_aim [expr {$aim > 0 ? $aim : "none"}]
+  if {[catch {global_placement -timing_driven {*}$routability -density $density} message]} {
     puts "place: timing-driven placement stopped ($message), placing by wirelength"
-    global_placement -density $density
+    global_placement {*}$routability -density $density
     figure timing_driven 0
   } else {
     figure timing_driven 1
@@ -147,12 +153,32 @@ proc keep_port_buffers {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {$::port_buffer_drive ne ""} {
+          drive_from_port $inst $bterm
+        }
         $inst setDoNotTouch 1
         incr kept
       }
     }
   }
   figure kept_port_buffers $kept
+}
+
+# Give a kept input buffer the part's port drive, and put it at its port, so that it drives the wire to the logic
+# In the 133 MHz grade the result stream's ready input, 1.4 mm from its queue, lost 0.85 ns between its port and a kept
+# buf_1 placed beside the logic; the port's own driver then carried the long wire, and the buffer saw its slow edge.
+proc drive_from_port {inst bterm} {
+  set master [[ord::get_db] findMaster $::port_buffer_drive]
+  if {$master eq "NULL"} {
+    error "no cell $::port_buffer_drive for the port buffers"
+  }
+  $inst swapMaster $master
+  set pin [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 # Check that scan_en drives one buffer, and that a tree of buffers and inverters within the fanout limit is built from it

@@ -193,6 +193,58 @@ proc touched_nets {snapshot} {
   return [dict values $touched]
 }
 
+# The drivers of the nets whose pins lie inside the slew margin
+# In the 133 MHz grade a 1.45 mm spine net driven by a buf_2 kept 80.4% of its load pin's slew limit, against the 80%
+# that the margin allows, through three rounds of slew repair on the extracted wires.
+proc slew_margin_drivers {} {
+  set margin [dict get $::design_repair_margins -slew_margin]
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach row [limit_shares slew $margin] {
+    if {[lindex $row 0] <= 100.0 - $margin} {
+      break
+    }
+    set pin [lindex $row 1]
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $pin
+      }
+    }
+  }
+  return $drivers
+}
+
+# Give each listed driver that is a buffer the next stronger one
+proc upsize_drivers {drivers} {
+  set stronger [dict create sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set block [ord::get_db_block]
+  set upsized 0
+  dict for {name pin} $drivers {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $stronger $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      incr upsized
+      puts "eco: $name from $master to [dict get $stronger $master] for the slew at $pin"
+    }
+  }
+  figure eco_slew_upsized $upsized
+}
+
 # Repair what the routed wires leave, and route the nets that the repair touched
 # Load and slew come first, because hold cells added on the global routes can drive more wire than their limit.
 # The global router takes the edits as one incremental session, and the touched nets lose their wires so that the
@@ -200,8 +252,16 @@ proc touched_nets {snapshot} {
 proc repair_routed {out} {
   global hold_margin eco_bank_hold_margin
   set snapshot [layout_snapshot]
+  # The slew margin is judged on the extracted wires, before the incremental routing session takes over the estimates.
+  set weak_drivers {}
+  if {$::eco_upsize_slew_drivers} {
+    set weak_drivers [slew_margin_drivers]
+  }
   global_route -start_incremental
   repair_design {*}$::design_repair_margins
+  if {$::eco_upsize_slew_drivers} {
+    upsize_drivers $weak_drivers
+  }
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup
   }

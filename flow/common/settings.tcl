@@ -14,6 +14,16 @@ set corner_libs [dict create \
 # The kit's extraction rules are nominal, and sign-off scales the wire capacitance by these factors at each corner.
 set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
+# Part
+# The 125 MHz part runs the core clock at 8 ns. The 133 MHz speed grade (GRADE 133) runs the same RTL, outline, floorplan,
+# pins and test at 7.5 ns, and adds the bank clock schedule below. The constraints read the same period from CORE_PERIOD.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.0}]
+if {!(($grade eq "" && $core_period == 8.0) || ($grade eq "133" && $core_period == 7.5))} {
+  error "the part must be the 125 MHz one (no GRADE, CORE_PERIOD 8.0) or the 133 MHz grade (GRADE 133, CORE_PERIOD 7.5),\
+    not GRADE '$grade' with CORE_PERIOD $core_period"
+}
+
 # Build folders
 set build_dir build
 foreach name {BUILD_DIR BUILD} {
@@ -92,7 +102,23 @@ set utilization_tolerance 3.0
 
 # Placement
 set place_density 0.70
+# Routing demand that placement aims at, as a share of capacity, where it is driven by routability too (0: by timing alone)
+# The grade's partition netlist, synthesized at 7.5 ns and placed by timing alone, left 6 gcell edges one track over
+# capacity at global route, each under a TopMetal1 supply strap, whose via stacks down to the Metal1 rails take vertical
+# tracks, in the logic east of the banks. Placement meets its routes there, and the tree's wires and the repairs then add
+# demand, so the grade's partition is placed to leave a fifth of the capacity for them: at 0.9 one edge and at 0.85 two were
+# still over, and at 0.8 none.
+set place_routability_aim [dict create rosario_quad 0 rosario_bie 0]
+if {$grade eq "133"} {
+  dict set place_routability_aim rosario_quad 0.8
+}
 set scan_enable_buffer sg13g2_buf_4
+# The top's kept input port buffers: empty keeps them where and as buffer_ports made them, as in the 125 MHz part; a cell
+# name puts each at its port as that cell (flow/common/report.tcl, drive_from_port)
+set port_buffer_drive ""
+if {$grade eq "133"} {
+  set port_buffer_drive sg13g2_buf_8
+}
 
 # The kit's fanout limit, which holds on clock nets too
 set kit_max_fanout 8
@@ -126,6 +152,17 @@ set quad_max_skew 0.25
 set top_max_skew 0.30
 set bank_clock_slew 0.15
 
+# Bank reads
+# The 133 MHz grade keeps each bank data output net direct to its capture register, and feeds each bank's leaf clock
+# buffer one level higher in the tree than the tree builder put it (flow/common/bank_reads.tcl, and the clock schedule
+# in the floorplan notes). The 125 MHz part keeps the tree and the repairs as built.
+set bank_read_direct 0
+set bank_clock_advance [dict create rosario_quad 0 rosario_bie 0]
+if {$grade eq "133"} {
+  set bank_read_direct 1
+  set bank_clock_advance [dict create rosario_quad 1 rosario_bie 1]
+}
+
 # Slew and load repair keeps a margin below the limits: without it a 1.9 mm top net driven by a buf_2 read 2.72 ns of slew
 # at sign-off against a 2.51 ns limit, since sign-off's wires are heavier than the flow's estimate.
 set design_repair_margins {-slew_margin 20 -cap_margin 10}
@@ -141,6 +178,8 @@ set hold_buffer_limit 2.0
 # Timing repair on the routed wires
 # The flow's extraction is sign-off's, and the banks' data pins, where sign-off found hold misses, keep a small margin.
 set eco_bank_hold_margin 0.02
+# The grade's ECO also gives the driver of a net still inside the slew margin the next stronger buffer (flow/common/routing.tcl)
+set eco_upsize_slew_drivers [expr {$grade eq "133"}]
 
 # Routing
 # Metal2 carries the pin access of every row, so it gives up the most capacity in the partition.

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
 source flow/common/spares.tcl
+source flow/common/bank_reads.tcl
 set level rosario_quad
 set out $build_dir/$level
 
@@ -25,6 +26,7 @@ buffer_ports
 buffer_port_alone scan_en $scan_enable_buffer
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
+keep_bank_reads_direct
 check_scan_enable $kit_max_fanout
 
 # Add the spare cells off the chains, then legalize and fix them

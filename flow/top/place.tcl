@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
 source flow/common/spares.tcl
+source flow/common/bank_reads.tcl
 set level rosario_bie
 set out $build_dir/$level
 
@@ -30,6 +31,7 @@ buffer_port_alone scan_en $scan_enable_buffer
 keep_port_buffers
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
+keep_bank_reads_direct
 check_scan_enable $kit_max_fanout
 
 # Add the spare cells off the chains, then legalize and fix them
