@@ -15,6 +15,44 @@ proc bank_instances {} {
   return $banks
 }
 
+# Take out the buffers that timing-driven placement put between a bank's data output and its capture register
+# The load repair that follows buffers again the nets whose wire needs it, as at the top, where the capture registers
+# lie far from the reference banks' pins.
+proc remove_bank_read_buffers {} {
+  if {!$::bank_read_direct} {
+    return
+  }
+  set names {}
+  foreach bank [bank_instances] {
+    foreach iterm [$bank getITerms] {
+      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1} {
+        set buffer [lindex $loads 0]
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
+          lappend names [$buffer getName]
+        }
+      }
+    }
+  }
+  figure bank_read_buffers_removed [llength $names]
+  # remove_buffers with no names would strip every buffer of the design
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
 # Keep every net from a bank's data output as the slew and load repair at placement left it
 # Setup repair put a buffer of 0.13 to 0.21 ns on such nets of 5 to 25 fF, where the bank's own output drives up to 64 fF
 # for about 2.2 ps a femtofarad. Once the load repair has buffered the nets whose wire needs it, as at the top, where the

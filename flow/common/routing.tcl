@@ -21,7 +21,11 @@ proc route_global {out} {
   file mkdir $out/reports
   set report $out/reports/congestion.rpt
   file delete $report
-  global_route -guide_file $out/route.guide -congestion_report_file $report -allow_congestion
+  set weights {}
+  if {![dict get $::global_route_by_slack $::level]} {
+    set weights {-critical_nets_percentage 0}
+  }
+  global_route -guide_file $out/route.guide -congestion_report_file $report -allow_congestion {*}$weights
   set overflow 0
   set edges 0
   if {[file exists $report]} {

@@ -67,6 +67,12 @@ set bank_side_density 50.0
 # The pin channel carries every net of two banks out to the logic on Metal3 and Metal5, and at 60.48 um it overflowed.
 set bank_pin_channel 90.72
 set bank_pair_gap 11.34
+# A strip along the east pin edge held to a lower density; 0 leaves none, as in the 125 MHz part
+set pin_edge_strip 0
+set pin_edge_density 50.0
+if {$grade eq "133"} {
+  set pin_edge_strip 20.0
+}
 
 # Partition grid
 set quad_tm1_width 6.0
@@ -186,6 +192,13 @@ set eco_upsize_slew_drivers [expr {$grade eq "133"}]
 # The top takes no adjustment, because the spine needs every vertical track of Metal2 to carry the partitions' buses.
 set quad_route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 set top_route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# Whether global routing weights nets by their slack. In the grade's partition the weighted routes left one gcell edge
+# one track over capacity in each of three placements, each time in another spot; routed without the weights, none was
+# over, and the repair on the global routes then mends the timing.
+set global_route_by_slack [dict create rosario_quad 1 rosario_bie 1]
+if {$grade eq "133"} {
+  dict set global_route_by_slack rosario_quad 0
+}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 # Detailed routing starts only within this much of the setup target, about 2% of the period

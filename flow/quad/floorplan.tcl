@@ -73,6 +73,15 @@ set strip [odb::dbBlockage_create $block $column_east $column_south \
   [expr {$column_east + round($bank_side_strip * $dbu)}] [expr {round($quad_height * $dbu)}]]
 $strip setMaxDensity $bank_side_density
 
+# Thin out cells along the pin edge, where the part's settings ask
+# In the 133 MHz grade one gcell edge in the last column before the east pins stayed one track over capacity, among
+# the port buffers of the write port's buses, so cells there are held to a lower density.
+if {$pin_edge_strip > 0} {
+  set pin_strip [odb::dbBlockage_create $block [expr {round(($quad_width - $pin_edge_strip) * $dbu)}] 0 \
+    [expr {round($quad_width * $dbu)}] [expr {round($quad_height * $dbu)}]]
+  $pin_strip setMaxDensity $pin_edge_density
+}
+
 # Place the pins on the east edge, grouped by bus from the north end
 # The north end of the east edge lies toward the die centre in every orientation that the top uses. The scan pins come
 # first, so that the chains pass from SW to NW and from NE to SE across the horizontal channels.

@@ -24,6 +24,7 @@ stitch_partition $out/scan_chains.txt
 # scan_en is free in the flow mode, so it gets a port buffer here and repair builds its tree from that buffer.
 buffer_ports
 buffer_port_alone scan_en $scan_enable_buffer
+remove_bank_read_buffers
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
 keep_bank_reads_direct

@@ -29,6 +29,7 @@ buffer_port_alone scan_en $scan_enable_buffer
 # The pixel ports lie 1.4 mm from their logic in the spine, and setup repair after the tree folded the buffers of pix_sof
 # and pix_valid into the logic, which left the ports loaded by gates.
 keep_port_buffers
+remove_bank_read_buffers
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
 keep_bank_reads_direct
