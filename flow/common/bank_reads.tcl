@@ -15,6 +15,19 @@ proc bank_instances {} {
   return $banks
 }
 
+# The nets on the banks' data outputs
+proc bank_read_nets {} {
+  set nets {}
+  foreach bank [bank_instances] {
+    foreach iterm [$bank getITerms] {
+      if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # Take out the buffers that timing-driven placement put between a bank's data output and its capture register
 # The load repair that follows buffers again the nets whose wire needs it, as at the top, where the capture registers
 # lie far from the reference banks' pins.
@@ -23,26 +36,17 @@ proc remove_bank_read_buffers {} {
     return
   }
   set names {}
-  foreach bank [bank_instances] {
-    foreach iterm [$bank getITerms] {
-      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
-        continue
+  foreach net [bank_read_nets] {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
       }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [$load getInst]
-        }
-      }
-      if {[llength $loads] == 1} {
-        set buffer [lindex $loads 0]
-        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
-          lappend names [$buffer getName]
-        }
+    }
+    if {[llength $loads] == 1} {
+      set buffer [lindex $loads 0]
+      if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
+        lappend names [$buffer getName]
       }
     }
   }
@@ -63,18 +67,9 @@ proc keep_bank_reads_direct {} {
     return
   }
   set nets 0
-  foreach bank [bank_instances] {
-    foreach iterm [$bank getITerms] {
-      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      $net setDoNotTouch 1
-      incr nets
-    }
+  foreach net [bank_read_nets] {
+    $net setDoNotTouch 1
+    incr nets
   }
   figure direct_bank_read_nets $nets
   if {!$nets} {
