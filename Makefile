@@ -134,7 +134,7 @@ design-checks: design-checks-quad design-checks-top
 
 design-checks-quad design-checks-top:
 	@level=$(if $(filter design-checks-quad,$@),rosario_quad,rosario_bie); \
-	$(SIGNOFF) run $(call level_config,$$level) --only $(DESIGN_CHECKS) -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	$(SIGNOFF) run $(call level_config,$${level}) --only $(DESIGN_CHECKS) -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/design/$$level
 
 # Constraints before routing, on the placed DEF where the flow exists, else on the netlist
@@ -153,7 +153,7 @@ early-quad early-top:
 	view=$(BUILD)/$$level/place.def; \
 	test -f $$view || view=$(BUILD)/$$level/synth/$$level.v; \
 	echo "$@: $$level on $$view"; \
-	$(SIGNOFF) run $(call level_config,$$level) --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
+	$(SIGNOFF) run $(call level_config,$${level}) --early $$view -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/early/$$level
 
 # Top views: the abstract, one timing view a corner and one plain SDC a mode, each in a session of its own
 views-top: final-top $(TOP)/views.stamp
@@ -273,10 +273,10 @@ power_args = -D power_run=test=$(1),seed=$(2) -D power_from=$(1)_start_ns -D pow
 power-runs: final-quad final-top views-quad
 	@mkdir -p $(POWER_RUNS); pids=""; \
 	for level in rosario_quad rosario_bie; do \
-	  $(SIGNOFF) run $(call level_config,$$level) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  $(SIGNOFF) run $(call level_config,$${level}) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	    $(call power_args,workload,1) --out $(POWER_RUNS)/$${level}_workload > $(POWER_RUNS)/$${level}_workload.log 2>&1 & \
 	  pids="$$pids $$!"; \
-	  $(SIGNOFF) run $(call level_config,$$level) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
+	  $(SIGNOFF) run $(call level_config,$${level}) --only power,ir -j $(SIGNOFF_CORES) -D build=$(BUILD) \
 	    $(call power_args,bist,2) --out $(POWER_RUNS)/$${level}_bist > $(POWER_RUNS)/$${level}_bist.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -371,7 +371,7 @@ signoff: final-quad final-top views-top
 	@failed=""; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run $(call level_config,$$level) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(if $(GRADE),--out $(call level_out,$$level)) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run $(call level_config,$${level}) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(if $(GRADE),--out $(call level_out,$${level})) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
