@@ -326,8 +326,8 @@ handoff: views-quad views-top parasitics scan-list
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top
 	mkdir -p doc/images
-	$(PYTHON_EXE) scripts/layout_picture.py $(QUAD)/final.gds rosario_quad doc/images/rosario_quad_final.png 1000
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds rosario_bie doc/images/rosario_bie_final.png 1200
+	$(PYTHON_EXE) scripts/layout_picture.py $(QUAD)/final.gds rosario_quad doc/images/rosario_quad$(LEVEL_SUFFIX)_final.png 1000
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds rosario_bie doc/images/rosario_bie$(LEVEL_SUFFIX)_final.png 1200
 
 # Continuous integration
 # The sign-off checks of the sources take most of the time, so each level's runs beside the layout steps, with a log
