@@ -155,6 +155,41 @@ I12  minor    The partition's hand-off SDC read the  One plain SDC per mode, wri
 ==== ======== ====================================== ======================================= ===================================
 
 
+Speed grade review
+------------------
+
+The 133 MHz grade's plan was read against the 1.0 results at 7.5 ns. The
+figures are those of the trial timing of the 1.0 layouts (run r25) and of
+the grade's sign-off run (run r26).
+
+==== ======== ====================================== ======================================= ===================================
+Id   Severity Failing case                           Fix                                     Covered by
+==== ======== ====================================== ======================================= ===================================
+G1   serious  The plan's bank read fix covered only  The same remedies at both levels, on    Trial timing (run r25): -0.009 ns
+              the partition, but the top's reference both reference banks and all 64 bits:   at the top, 2 endpoints below 0.
+              bank read, ``u_refstore.u_bank0``      the data output nets kept direct and    Sign-off of ``rosario_bie_133``
+              A_DOUT[1] to ``bank0_capture[1]``, is  the banks' leaf clock buffers fed one   (run r26): worst reference read
+              -0.002 ns at 7.5 ns                    level higher in the top's tree          +0.351 ns in the flow
+G2   minor    The top's SDC gave idle scan ports 0.4 The scan ports keep 16 ns in shift and  Sign-off's sdc check of
+              of the period, 3.0 ns at 7.5 ns,       3.2 ns where they idle, in both parts   ``rosario_bie_133`` (run r26)
+              against the configuration's 3.2 ns
+G3   minor    Both design files state ``clk`` at 8.0 The grade's own design files at 7.5 ns  The bench and power checks of both
+              ns, so the bench and its power run     (``designs/rosario_quad_133.json`` and  grade levels (run r26)
+              would run at 125 MHz                   ``designs/rosario_bie_133.json``); the
+                                                     gate-level BIST and reset benches take
+                                                     the part's period too
+G4   minor    Sharing the tree's last levels can't   The plan leads with the direct data     Trial timing (run r25): +2.642 ns
+              serve the partition's worst bits, and  wire and the earlier bank clock, and    (partition) and +0.922 ns (top)
+              a later capture clock passes its delay the path behind the capture registers  behind the capture registers; the
+              to the registers behind the capture    is measured first. No capture clock is  grade's flat timing at 7.5 ns: skew
+              registers                              delayed                                 0.607 ns with the banks earliest
+==== ======== ====================================== ======================================= ===================================
+
+G4's case put the path behind the capture registers at about -0.05 ns at
+7.5 ns. The trial timing measured +2.642 ns (partition) and +0.922 ns (top)
+from the capture registers at the slow corner; the finding's figure was not
+reproduced, and the fix stands since no capture clock was delayed.
+
 Known weaknesses
 ----------------
 
@@ -173,6 +208,10 @@ Known weaknesses
   reported through the TAP, and the top's mutant 112 survives there. The
   gate-level BIST runs (I11) show each bank's fail bit through the TAP, but
   on the final netlists, not on the RTL that the mutants change.
+* In the 133 MHz grade the top's fast-corner hold is +0.015 ns flat, on
+  ``tap_tms`` into the TAP, whose input buffer now stands at its port as an
+  ``sg13g2_buf_8``; it leaves little margin for the chip's wires to the
+  port.
 * A bank capture register that holds an unknown value still makes the
   collar's compare false in the four-state simulator (I2), so a bank that
   is never written would not be flagged there. The gate-level BIST runs

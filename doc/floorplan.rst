@@ -438,3 +438,96 @@ Results at placement
 
 The placed figures of both levels, with the runs that made them, are kept
 in the runs record.
+
+The 133 MHz grade
+-----------------
+
+The speed grade uses the same RTL, outline, bank places, pins, grid, scan
+and spare cells, with the core clock at 7.5 ns (``make GRADE=133``, in
+``build/grade_133``). The trial timing of the 1.0 layouts at 7.5 ns (run
+r25) put every class of paths at +0.41 ns or more but the bank reads:
+-0.052 ns in the partition and -0.009 ns at the top. The grade's flow adds
+the steps below; each is switched off for the 125 MHz part, whose layouts
+``make check-layouts-1.0`` finds equal to release 1.0's. The figures are
+those of the grade's layouts at commit 015ed10 (run r26).
+
+Bank read paths
+~~~~~~~~~~~~~~~
+
+A read takes 6.77 ns from A_CLK to A_DOUT at the slow corner, and the bank's
+output drives up to 64 fF for about 2.2 ps a femtofarad. In 1.0 the
+timing-driven placement put a ``sg13g2_buf_1`` on each data output net
+(0.134 ns on a 5 fF net in the partition, 0.207 ns on 25 fF at the top). The
+grade takes these buffers out after global placement (256 in the
+partition, 128 at the top), lets the load repair buffer again only the nets
+whose wire needs it, and then marks every net on a data output
+do-not-touch, so that no setup repair buffers it later
+(``flow/common/bank_reads.tcl``).
+
+Bank clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+The banks take their clock earlier than the registers that capture the
+read. The tree builder gives each bank, or each pair, a leaf buffer of its
+own, since the capture registers stretch 380 µm along the bank's pin edge
+and share no leaf with A_CLK. After the tree is built, each such leaf
+buffer's input is moved one level up the tree, which takes one buffer's
+delay off the bank clock alone and adds one load to a net within the
+fanout limit of 8. The step fails if a leaf also clocks registers, if a net
+would pass the limit, or if a bank's clock comes no earlier.
+
+============================= ============== ============== ==============
+Figure (slow corner)          Partition      Top            1.0 at 7.5 ns
+============================= ============== ============== ==============
+Bank clock earlier by         0.106 to 0.116 0.108 to 0.194 \-
+                              ns             ns
+Worst read path               +0.282 ns      +0.351 ns      -0.052 ns,
+                                                            -0.009 ns
+Setup at the banks' address,  +3.465 ns      +1.425 ns      +2.981 ns,
+data and enable pins                                        +1.692 ns
+Hold into the banks, fast     +0.056 ns      +0.133 ns      +0.093 ns,
+corner                                                      +0.120 ns
+Hold cells after the tree     1,696 µm²      \-             2,725 µm²
+(partition)                                                 (1.0)
+============================= ============== ============== ==============
+
+Hold into a bank grows by the advance on each path, so the hold repair
+after the tree, which keeps +0.10 ns at the banks' data pins, added 38% less
+cell area in the partition than in 1.0; the final hold into the banks is
+what the repair on the routed wires leaves at its +0.02 ns bank margin. The
+setup left at the bank's inputs is over 1.4 ns at both levels, so the
+advance costs nothing there.
+
+Flat, at the slow corner, the banks' clock pins now arrive between 2.784 and
+2.917 ns, earliest of all sinks, and the latest register at 3.391 ns, for
+0.607 ns of skew against the limit of 0.8 ns, and 3.561 ns of insertion
+delay against 5.1 ns.
+
+A later capture clock was not used. The paths behind the capture
+registers keep +2.956 ns in the partition and +1.249 ns at the top, so the
+measure that the plan asks for first shows room, but the direct wire and
+the earlier bank clock close the reads without moving their delay on.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition netlist, synthesized at 7.5 ns, placed by timing
+alone, left single gcell edges one track over capacity at global route,
+under the TopMetal1 straps, whose via stacks take vertical tracks, and
+among the port buffers before the east pins. Three changes, each in the
+grade's partition only, leave no overflow: placement aims at 80% of the
+routing capacity where it is driven by routability (at 0.9 one edge and at
+0.85 two stayed over), a 20 µm strip along the pin edge is held to 50%
+density, and global routing does not weight nets by slack, since the
+weighted routes left one edge over in each of three placements, in a
+different spot each time. The repair on the global routes then restores
+the timing.
+
+At the top, the kept input port buffers are ``sg13g2_buf_8`` at their ports:
+the result stream's ``res_ready``, 1.4 mm from its queue, lost 0.85 ns
+between its port and a kept ``sg13g2_buf_1`` beside the logic, and setup
+repair after the tree took back its own changes there. The ECO gives the
+driver of a net still inside the slew margin the next stronger buffer: an
+earlier grade layout kept a 1.45 mm spine net at 80.4% of its slew limit
+through three rounds of slew repair. In run r26's layouts it upsized one
+driver, in the partition.

@@ -454,3 +454,51 @@ partition's SPEF once for each of ``u_quad_sw``, ``u_quad_nw``,
 what ``make flat-timing`` does for each mode at the slow and fast corners,
 and its figures for run r23 are those of the Clocks section. To check a
 copy of the hand-off, run ``sha256sum -c SHA256SUMS`` in its folder.
+
+The 133 MHz grade
+-----------------
+
+The grade is the same block at 7.5 ns: the same outline, pins, TopMetal1
+and TopMetal2 shapes, clearance, resets, port budgets in ns, fill rules,
+antenna rules and spare cells. ``make handoff GRADE=133`` gathers the same
+files as above from the grade's own layouts into
+``build/grade_133/handoff``, with each mode's SDC at 7.5 ns (40 ns in
+shift). What differs for integration:
+
+* The layouts, netlists, views and SPEF are the grade's own. Do not mix
+  them with the 125 MHz part's.
+* The banks take their clock before the registers (``doc/floorplan.rst``,
+  The 133 MHz grade), so the earliest sinks in the table below are banks.
+* The top's input port buffers are ``sg13g2_buf_8`` at their ports, so each
+  input presents that cell's pin to the chip, and its hold at the fast
+  corner is thinner: +0.015 ns flat on ``tap_tms``.
+* The power is higher by the clock rate, and so are the tap currents.
+
+Clocks, measured flat as above on the grade's layouts at commit 015ed10
+(run r26):
+
+======= ====== ========= ======== ============== ===== ==============
+Mode    Corner Earliest  Latest   Mean latency   Skew  Banks, mean
+                (ns)      (ns)     (ns)           (ns)  (ns)
+======= ====== ========= ======== ============== ===== ==============
+func    slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
+func    fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
+shift   slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
+shift   fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
+capture slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
+capture fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
+bist    slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
+bist    fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
+======= ====== ========= ======== ============== ===== ==============
+
+The registers alone span 3.013 to 3.391 ns of mean latency at the slow
+corner and 1.255 to 1.407 ns at the fast one. Both clock targets hold: 3.561
+ns of insertion delay against 5.1 ns, and 0.607 ns of skew against 0.8 ns.
+
+Power and drop of the grade, at 133 MHz, as in the Power section (run r26):
+
+The BIST run draws 237.48 mW and the workload 220.37 mW; each partition's
+workload draws 49.67 mW. At 1.25 x 237.48 mW each rail carries 247.4 mA,
+41.2 mA a tap on average, the spine's taps 91.6 and 115.2 mA of ``VDD``
+(south, north). The static drop summed over the levels is 0.753%: 0.030%
+in the partition and 0.724% at the top, against 0.6%, 1.0% and 2%.

@@ -457,3 +457,24 @@ testbench change their inputs at the falling edge, 20 ns into a shift cycle
 and 25 ns into a TCK cycle. That lies outside these windows. It does not
 matter in a simulation with zero delays, but a tester must keep to the
 windows, because they are what sign-off checked.
+
+The 133 MHz grade
+-----------------
+
+The grade keeps every pin, sequence, chain and window of this page but
+the core clock, which runs at 7.5 ns in func, capture and bist (40 ns in
+shift, as before):
+
+* BIST takes the same 10,261 ``clk`` cycles from the start's last rising
+  edge of TCK, at most 76.96 µs at 7.5 ns. The result read's Capture-DR must
+  come at least 77.0 µs plus three TCK cycles after the start, about 1,543
+  TCK cycles at 50 ns, so the 1.0 sequence, which waits 1,641 idle cycles,
+  serves the grade unchanged. In the gate-level BIST runs on the grade's
+  five final netlists (``make bist-gates GRADE=133``, run r26),
+  all 18 fail bits read 0 with the kit's model and the status
+  poll first read done 10,354 ``clk`` cycles after the start.
+* Capture pulses ``clk`` at 133 MHz: 7.5 ns apart, high for 3.75 ns, as
+  many times as the pattern asks. Capture mode times the paths between
+  ``clk`` and ``apb_clk`` only as a crossing of at most 7.5 ns.
+* The scan ports keep 16 ns of the 40 ns shift period, and 3.2 ns where
+  they idle, as in the 125 MHz part.

@@ -45,6 +45,10 @@ r23  68a2aa4     rosario_quad  sign-off   +0.455   0.000    +0.029   0        0 
 r23  68a2aa4     rosario_bie   sign-off   +0.498   0.000    +0.053   0        0     422,848    ``r23_closure_resign``
 r23  68a2aa4     whole chip    flat       +0.448   0.000    +0.051   \-       \-    \-         ``r23_closure_resign``
 r24  87be6c7     both          release    as r23   as r23   as r23   0        0     as r23     ``r24_release``
+r25  4bb88c0     both          trial      -0.052   \-       +0.029   \-       \-    \-         ``r25_grade_trial_timing``
+r26  ea42049     quad_133      sign-off   +0.281   0.000    +0.037   0        0     448,645    ``r26_grade_record``
+r26  ea42049     bie_133       sign-off   +0.362   0.000    +0.015   0        0     431,822    ``r26_grade_record``
+r27  015ed10     both          release    as r23   as r23   as r23   0        0     as r23     ``r27_release``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
