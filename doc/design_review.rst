@@ -180,7 +180,7 @@ G3   minor    Both design files state ``clk`` at 8.0 The grade's own design file
                                                      the part's period too
 G4   minor    Sharing the tree's last levels can't   The plan leads with the direct data     Trial timing (run r25): +2.642 ns
               serve the partition's worst bits, and  wire and the earlier bank clock, and    (partition) and +0.922 ns (top)
-              a later capture clock passes its delay the path behind the capture registers  behind the capture registers; the
+              a later capture clock passes its delay the path behind the capture registers   behind the capture registers; the
               to the registers behind the capture    is measured first. No capture clock is  grade's flat timing at 7.5 ns: skew
               registers                              delayed                                 0.607 ns with the banks earliest
 ==== ======== ====================================== ======================================= ===================================
