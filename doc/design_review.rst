@@ -189,6 +189,9 @@ G4's case put the path behind the capture registers at about -0.05 ns at
 7.5 ns. The trial timing measured +2.642 ns (partition) and +0.922 ns (top)
 from the capture registers at the slow corner; the finding's figure was not
 reproduced, and the fix stands since no capture clock was delayed.
+The release run r28 repeated the grade's sign-off with the release bars,
+and its record gives the ten worst read paths of each level before (the
+1.0 layouts at 7.5 ns) and after (the grade's layouts).
 
 Known weaknesses
 ----------------
@@ -212,6 +215,13 @@ Known weaknesses
   ``tap_tms`` into the TAP, whose input buffer now stands at its port as an
   ``sg13g2_buf_8``; it leaves little margin for the chip's wires to the
   port.
+* In the grade's top, three of the 128 reference bank data nets
+  (``u_refstore.u_bank1`` A_DOUT[60] to [62]) carry a ``sg13g2_buf_1``
+  again, put in by the load repair at placement before the nets are marked
+  do-not-touch, on 3 to 5 fF of wire either side, which the bank's output
+  would drive unbuffered. Why the repair chose these nets was not traced.
+  They are the top's three worst reads, at +0.351 to +0.364 ns, against
+  +0.444 ns for the worst direct one (run r28).
 * A bank capture register that holds an unknown value still makes the
   collar's compare false in the four-state simulator (I2), so a bank that
   is never written would not be flagged there. The gate-level BIST runs

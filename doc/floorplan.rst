@@ -462,7 +462,13 @@ grade takes these buffers out after global placement (256 in the
 partition, 128 at the top), lets the load repair buffer again only the nets
 whose wire needs it, and then marks every net on a data output
 do-not-touch, so that no setup repair buffers it later
-(``flow/common/bank_reads.tcl``).
+(``flow/common/bank_reads.tcl``). In the partition all 256 nets stay
+direct. At the top the load repair buffered three of the 128 again
+(``u_refstore.u_bank1`` A_DOUT[60] to [62]), with 3 to 5 fF of wire on
+either side of the buffer, which the bank's output would drive unbuffered;
+why the repair chose them was not traced. They are the top's three worst
+reads, +0.351 to +0.364 ns, against +0.444 ns for the worst direct one. Run
+r28's record lists the ten worst read paths of each level before and after.
 
 Bank clock schedule
 ~~~~~~~~~~~~~~~~~~~
