@@ -12,5 +12,5 @@ and ended with exit 0::
 
 The record check compared each level with the rows of ``runs/signoff.csv``
 from run r23 and passed, and ``make check-layouts-1.0`` found both GDS
-equal to release 1.0's, dates aside. The grade's release run was not made;
-see the README's Releases table.
+equal to release 1.0's, dates aside. The grade's release run was not made
+with it; run r28 later released both parts from one commit.
