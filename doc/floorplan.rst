@@ -467,8 +467,9 @@ direct. At the top the load repair buffered three of the 128 again
 (``u_refstore.u_bank1`` A_DOUT[60] to [62]), with 3 to 5 fF of wire on
 either side of the buffer, which the bank's output would drive unbuffered;
 why the repair chose them was not traced. They are the top's three worst
-reads, +0.351 to +0.364 ns, against +0.444 ns for the worst direct one. Run
-r28's record lists the ten worst read paths of each level before and after.
+reads, +0.351 to +0.364 ns, against +0.444 ns for the worst direct one (run
+r28, commit 45de07e, whose record lists the ten worst read paths of each
+level before and after).
 
 Bank clock schedule
 ~~~~~~~~~~~~~~~~~~~

@@ -80,8 +80,8 @@ Hand-off                         27 files                 27 files
 ================================ ======================== ========================
 
 The grade's GDS are recorded in ``runs/release_1.1_grade_layouts.txt``
-(``scripts/layout_digest.py``), and the third build folder below built the
-same two, digest for digest.
+(``scripts/layout_digest.py``), and the working checkout's build below
+built the same two, digest for digest.
 
 CI
 --
@@ -93,7 +93,8 @@ CI ran ``.ci/run`` on commit 45de07e, the same sources, and passed in
 Worst bank reads before and after
 ---------------------------------
 
-In a third build folder, ``make trial-timing GRADE=133`` timed the 125 MHz
+In the working checkout at commit 45de07e, with a build folder of its own,
+``make trial-timing GRADE=133`` timed the 125 MHz
 part's final layouts (rebuilt from the same sources, equal to release 1.0's)
 at 7.5 ns, and ``make level-timing GRADE=133`` timed the grade's final
 layouts, each on its extracted wires at the slow corner with 5% OCV. The
