@@ -87,8 +87,13 @@ CI
 --
 
 CI ran ``.ci/run`` on commit 45de07e, the same sources, and passed in
-2,368 s. Its log is not kept in the repository. CI builds and checks the
-125 MHz part only.
+2,368 s. Its log is not kept in the repository. After the release, a
+fresh clone of commit d48b866 (45de07e's sources, with documents, run
+records and ``scripts/read_paths_table.py`` added) ran ``.ci/run`` with an
+environment cleared but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE``, and a home that does not exist, alone on 15 cores. It ended
+with exit 0 in 1,514 s: ``ci: 3 lanes and 25 layout steps passed``, the
+layout lane in 413 s. CI builds and checks the 125 MHz part only.
 
 Worst bank reads before and after
 ---------------------------------
