@@ -304,6 +304,23 @@ integration-figures:
 test-check-ir:
 	bash scripts/test_check_ir.sh
 
+# Power by group of each level on both power runs, from the runs' own activity, wires and port loads
+POWER_GROUPS ?= $(BUILD)/power_groups
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_GROUPS); failed=0; \
+	for level in rosario_quad rosario_bie; do \
+	  for run in workload bist; do \
+	    log=$(POWER_GROUPS)/$${level}_$$run.log; \
+	    echo "power-groups: $$level on the $$run run, log in $$log"; \
+	    LEVEL=$$level POWER_RUN=$(POWER_RUNS)/$${level}_$$run BUILD_DIR=$(BUILD) $(PNR) scripts/power_groups.tcl > $$log 2>&1 \
+	      || { failed=$$((failed + 1)); tail -n 3 $$log; }; \
+	    grep -e '^power: sum ' -e '^clock: ' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "power-groups: $$failed runs failed"; exit 1; }
+
 # Hand-off views for chip integration, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 
