@@ -127,6 +127,15 @@ bench:
 	@test -f tools/bench_sim.sh || { echo "bench: tools/bench_sim.sh is missing"; exit 1; }
 	bash tools/bench_sim.sh
 
+# Read suppression bench of the partition, and both benches failing with the held bit's clear removed
+.PHONY: hold-bench hold-fault
+
+hold-bench:
+	PERIOD_NS=$(CORE_PERIOD) bash tests/run_hold_bench.sh 1 2 3 4
+
+hold-fault:
+	PERIOD_NS=$(CORE_PERIOD) bash tests/hold_fault.sh
+
 # Sign-off checks of the sources alone, coverage included since the RTL freeze
 DESIGN_CHECKS := lock,design,bench,mutants,coverage
 
