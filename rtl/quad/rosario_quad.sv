@@ -222,6 +222,7 @@ module rosario_quad #(
   logic [63:0]  bank_bist_din;
   logic [255:0] bank_dout;
   logic [255:0] bank_captured;
+  logic         capture_due;
   logic [3:0]   collar_fail;
 
   bie_bist_collar #(
@@ -244,7 +245,7 @@ module rosario_quad #(
     .bank_bist_addr (bank_bist_addr),
     .bank_bist_din  (bank_bist_din),
     .bank_captured  (bank_captured),
-    .capture_due    (),
+    .capture_due    (capture_due),
     .fail           (collar_fail)
   );
 
@@ -322,10 +323,31 @@ module rosario_quad #(
 
   // Capture the bank data
   // The banks deliver about 6.5 ns after the clock, so these registers take the data with no logic
-  // before them. The interpolator and the BIST compare both read them, and because they load in
-  // every cycle the collar's capture_due is left open.
-  always_ff @(posedge clk) begin
-    bank_captured <= bank_dout;
+  // before them, and a clock gate rather than a hold multiplexer keeps the word between reads. Each
+  // bank's registers load on the edge after its functional read or, for the BIST compare, when the
+  // collar's capture_due is asserted.
+  logic [3:0] bank_read_done;
+  logic [3:0] capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read_done <= '0;
+    end else begin
+      bank_read_done <= bank_ren;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_capture
+    bie_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (bank_read_done[bank] | capture_due),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[bank])
+    );
+
+    always_ff @(posedge capture_clk[bank]) begin
+      bank_captured[64*bank +: 64] <= bank_dout[64*bank +: 64];
+    end
   end
 
   // Interpolator

@@ -174,15 +174,46 @@ module rosario_quad_sampler (
     end
   end
 
+  // Skip a read that would return the bank's last word
+  // The capture registers keep the last word read, so a point whose word address matches the bank's
+  // last read leaves the bank idle, with A_MEN and A_REN both low. A cycle without a point or with a
+  // write to the bank clears the held bit, which covers writes, BIST, reset and the gaps between passes.
+  logic [8:0] last_address [4];
+  logic [3:0] word_held;
+  logic [3:0] read_new;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_new[bank] = point_valid && !write_hit[bank]
+                       && !(word_held[bank] && read_address[bank] == last_address[bank]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_held <= '0;
+    end else begin
+      word_held <= ~write_hit & {4{point_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (read_new[bank]) begin
+        last_address[bank] <= read_address[bank];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_men <= '0;
       bank_wen <= '0;
       bank_ren <= '0;
     end else begin
-      bank_men <= write_hit | {4{point_valid}};
+      bank_men <= write_hit | read_new;
       bank_wen <= write_hit;
-      bank_ren <= ~write_hit & {4{point_valid}};
+      bank_ren <= read_new;
     end
   end
 
@@ -225,6 +256,28 @@ module rosario_quad_sampler (
     end else if (reset_acted) begin
       assert (!(write_valid && point_valid))
         else $error("bank write during a pass");
+    end
+  end
+
+  // Check the hold rule
+  // A bank may hold its word only after a cycle with a point and no write to it, and a point may skip
+  // a bank only where the held word has its address.
+  bit [3:0] hold_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_allowed <= '0;
+    end else begin
+      hold_allowed <= ~write_hit & {4{point_valid}};
+      if (reset_acted) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          assert (!word_held[bank] || hold_allowed[bank])
+            else $error("bank %0d holds its word after a cycle without a point or with a write", bank);
+          assert (!(point_valid && !write_hit[bank] && !read_new[bank])
+                  || (word_held[bank] && read_address[bank] == last_address[bank]))
+            else $error("bank %0d skips a read without its word held", bank);
+        end
+      end
     end
   end
 
