@@ -29,8 +29,6 @@ proc bank_read_nets {} {
 }
 
 # Take out the buffers that timing-driven placement put between a bank's data output and its capture register
-# The load repair that follows buffers again the nets whose wire needs it, as at the top, where the capture registers
-# lie far from the reference banks' pins.
 proc remove_bank_read_buffers {} {
   if {!$::bank_read_direct} {
     return
@@ -57,11 +55,10 @@ proc remove_bank_read_buffers {} {
   }
 }
 
-# Keep every net from a bank's data output as the slew and load repair at placement left it
+# Keep every net from a bank's data output direct
 # Setup repair put a buffer of 0.13 to 0.21 ns on such nets of 5 to 25 fF, where the bank's own output drives up to 64 fF
-# for about 2.2 ps a femtofarad. Once the load repair has buffered the nets whose wire needs it, as at the top, where the
-# capture registers lie far from the reference banks' pins, every net on a data output is marked do-not-touch in the
-# database, so that no later repair buffers it.
+# for about 2.2 ps a femtofarad. Every net on a data output is marked do-not-touch in the database, so that no later
+# repair buffers it. The partition marks them after its load repair, and the top before it.
 proc keep_bank_reads_direct {} {
   if {!$::bank_read_direct} {
     return

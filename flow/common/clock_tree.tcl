@@ -7,7 +7,7 @@ proc build_clock_tree {out max_skew} {
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance cts_max_slew
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance \
+    -distance_between_buffers [dict get $cts_buffer_distance $::level] \
     -max_slew $cts_max_slew -max_skew $max_skew
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

@@ -150,9 +150,11 @@ set cts_cluster_size $kit_max_fanout
 # Keep each leaf cluster within 100 um. Unbounded, the tree builder put the top's two reference banks,
 # 1,627 um apart, on one leaf, and their clock pins saw 0.33 ns of slew.
 set cts_cluster_diameter 100
-# Buffers every 250 um on the trunk: at 100 um the partition's tree took 3.03 ns of insertion at the slow corner, and the
-# top's flat insertion reached 5.22 ns; at 250 um the partition's fell to 2.01 ns with 0.17 ns of skew.
-set cts_buffer_distance 250
+# Buffers on the trunk every 250 um at the top and every 400 um in the partition. At 100 um the partition's tree took
+# 3.03 ns of insertion at the slow corner, and the top's flat insertion reached 5.22 ns. At 250 um the partition's tree
+# was 14 levels deep with 43 single-fanout stages. At 400 um it is 10 levels deep with 28, 0.30 ns shorter, and skew
+# stays within the partition's 0.25 ns. At 600 um its skew reached 0.31 ns. The floorplan notes give the figures.
+set cts_buffer_distance [dict create rosario_quad 400 rosario_bie 250]
 set cts_max_slew 0.25
 set quad_max_skew 0.25
 set top_max_skew 0.30

@@ -29,10 +29,14 @@ buffer_port_alone scan_en $scan_enable_buffer
 # The pixel ports lie 1.4 mm from their logic in the spine, and setup repair after the tree folded the buffers of pix_sof
 # and pix_valid into the logic, which left the ports loaded by gates.
 keep_port_buffers
+
+# Keep the reference banks' data nets direct before the load repair
+# In release 1.1 the load repair put a buf_1 on three data nets of 3 to 5 fF, which the bank drives alone, so the
+# nets are marked do-not-touch first.
 remove_bank_read_buffers
+keep_bank_reads_direct
 estimate_parasitics -placement
 repair_design {*}$::design_repair_margins
-keep_bank_reads_direct
 check_scan_enable $kit_max_fanout
 
 # Add the spare cells off the chains, then legalize and fix them
