@@ -37,7 +37,7 @@ include tools/tools.mk
 .PHONY: all check-tools equiv-quad equiv-top check-flow cts-quad route-quad final-quad cts-top route-top final-top check-clocks synth-quad synth-top floorplan-quad place-quad views-quad floorplan-top place-top \
         check-floorplan bench early early-quad early-top design-checks ci signoff clean FORCE \
         views-top parasitics handoff scan-sim xreset-rtl xreset-netlist flat-timing \
-        check-routed power-runs check-ir test-check-ir pictures level-timing trial-timing check-layouts-1.0 \
+        check-routed power-runs check-ir test-check-ir check-workload-power test-check-workload-power enable-timing pictures level-timing trial-timing check-layouts-1.0 \
         design-checks-quad design-checks-top ci-layout check-margins scan-list bist-gates integration-figures \
         bist-gates-faults
 
@@ -251,6 +251,8 @@ trial-timing:
 	test $$failed -eq 0 || { echo "trial-timing: $$failed flat sessions did not finish"; exit 1; }
 
 # The 125 MHz part's layouts against release 1.0's, by a digest of each GDS without its dates
+# Releases 1.0 and 1.1 built the same 125 MHz layouts. Release 1.2 changed the RTL, so this target applies only to a
+# checkout of those releases' commits, and the sign-off and CI no longer run it.
 check-layouts-1.0: final-quad final-top
 	@test -z "$(GRADE)" || { echo "check-layouts-1.0: the grade has layouts of its own; run it without GRADE"; exit 1; }
 	python3 scripts/layout_digest.py --check runs/release_1.0_layouts.txt \
@@ -313,6 +315,23 @@ integration-figures:
 test-check-ir:
 	bash scripts/test_check_ir.sh
 
+# Partition workload power against the part's target, from the same power runs
+check-workload-power:
+	python3 scripts/check_workload_power.py --period $(CORE_PERIOD) \
+	  --quad-workload $(POWER_RUNS)/rosario_quad_workload/report.json --quad-bist $(POWER_RUNS)/rosario_quad_bist/report.json \
+	  --top-workload $(POWER_RUNS)/rosario_bie_workload/report.json --top-bist $(POWER_RUNS)/rosario_bie_bist/report.json
+
+test-check-workload-power:
+	bash scripts/test_check_workload_power.sh
+
+# The partition's bank enable paths at synthesis and at placement, at the part's core period
+enable-timing: place-quad
+	@for stage in synth place; do \
+	  STAGE=$$stage BUILD_DIR=$(BUILD) $(PNR) scripts/enable_timing.tcl > $(QUAD)/enable_timing_$$stage.log 2>&1 \
+	    || { tail -n 5 $(QUAD)/enable_timing_$$stage.log; exit 1; }; \
+	  grep '^enable-timing' $(QUAD)/enable_timing_$$stage.log | sed -n '1,4p;$$p'; \
+	done
+
 # Power by group of each level on both power runs, from the runs' own activity, wires and port loads
 POWER_GROUPS ?= $(BUILD)/power_groups
 
@@ -359,9 +378,9 @@ pictures: final-quad final-top
 # The sign-off checks of the sources take most of the time, so each level's runs beside the layout steps, with a log
 # for each lane.
 CI_LANES := design-checks-quad design-checks-top ci-layout
-CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top check-layouts-1.0 early check-floorplan \
+CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
-            bist-gates-faults xreset-rtl xreset-netlist test-check-ir flat-timing handoff
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power flat-timing handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -389,9 +408,9 @@ ci-layout:
 # Full sign-off, partition first, then the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
-SIGNOFF_CHECKS := $(if $(GRADE),,check-layouts-1.0) check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
+SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
                   bist-gates-faults xreset-rtl \
-                  xreset-netlist flat-timing power-runs check-ir integration-figures handoff
+                  xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures handoff
 
 signoff: final-quad final-top views-top
 	@failed=""; \

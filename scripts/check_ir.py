@@ -44,7 +44,7 @@ def sum_limit():
     return LIMIT_PCT
 
 
-def read_figures(path, level):
+def load_report(path, level):
     try:
         with open(path) as stream:
             report = json.load(stream)
@@ -54,6 +54,11 @@ def read_figures(path, level):
         raise Missing(f"{path} holds no figures")
     if report.get("top") != level:
         raise Missing(f"{path} is a report on {report.get('top')}, not on {level}")
+    return report
+
+
+def read_figures(path, level):
+    report = load_report(path, level)
     for check in ("power", "ir"):
         status = report.get("checks", {}).get(check, {}).get("status")
         if status not in (None, "pass"):

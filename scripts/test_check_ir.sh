@@ -7,22 +7,8 @@ check="python3 scripts/check_ir.py --pending /dev/null"
 passed=0
 failed=0
 
-# Run one case and compare its exit code and message
-expect() {
-  local name=$1 code=$2 message=$3
-  shift 3
-  local output status
-  output=$("$@" 2>&1)
-  status=$?
-  if [ "$status" = "$code" ] && grep -q -- "$message" <<< "$output"; then
-    echo "test-check-ir: $name ok"
-    passed=$((passed + 1))
-  else
-    echo "test-check-ir: $name FAILED (exit $status, expected $code and '$message')"
-    echo "$output" | sed 's/^/  /'
-    failed=$((failed + 1))
-  fi
-}
+prefix=test-check-ir
+source scripts/expect_case.sh
 
 quad="--quad-workload $cases/rosario_quad.workload.json --quad-bist $cases/rosario_quad.bist.json"
 top="--top-workload $cases/rosario_bie.workload.json --top-bist $cases/rosario_bie.bist.json"

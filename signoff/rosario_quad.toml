@@ -4,18 +4,20 @@ design = "designs/rosario_quad.json"
 
 [vars]
 build = "build"
-power_run = "test=workload,seed=1"
-power_from = "workload_start_ns"
-power_to = "workload_end_ns"
+power_run = "test=bist,seed=2"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 
 [files]
 synth = "$build/rosario_quad/synth/rosario_quad.v"
 def = "$build/rosario_quad/final.def"
 gds = "$build/rosario_quad/final.gds"
 
-# Power on the workload
-# The partition draws more on the workload than in BIST (47.1 against 43.2 mW), so the workload sets its IR drop.
-# The BIST run is made with -D power_run=test=bist,seed=2 -D power_from=bist_start_ns -D power_to=bist_end_ns.
+# Power on the BIST run
+# With reads skipped where a bank already holds the word, the partition draws more in BIST, where March C- runs
+# every bank, than on the workload, so BIST sets its IR drop and the top counts each partition at its BIST power.
+# The workload is run with -D power_run=test=workload,seed=1 -D power_from=workload_start_ns -D power_to=workload_end_ns,
+# and its power is judged by the project's own check on the power runs.
 [power]
 workload = "$power_run"
 from_ns = "$power_from"
