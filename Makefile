@@ -131,10 +131,10 @@ bench:
 .PHONY: hold-bench hold-fault
 
 hold-bench:
-	PERIOD_NS=$(CORE_PERIOD) bash tests/run_hold_bench.sh 1 2 3 4
+	PERIOD_NS=$(CORE_PERIOD) HOLD_BUILD=$(abspath $(BUILD))/hold/bench bash tests/run_hold_bench.sh 1 2 3 4
 
 hold-fault:
-	PERIOD_NS=$(CORE_PERIOD) bash tests/hold_fault.sh
+	PERIOD_NS=$(CORE_PERIOD) HOLD_BUILD=$(abspath $(BUILD))/hold bash tests/hold_fault.sh
 
 # Sign-off checks of the sources alone, coverage included since the RTL freeze
 DESIGN_CHECKS := lock,design,bench,mutants,coverage
@@ -380,7 +380,7 @@ pictures: final-quad final-top
 CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
-            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power flat-timing handoff
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power hold-bench hold-fault flat-timing handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -409,7 +409,7 @@ ci-layout:
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
-                  bist-gates-faults xreset-rtl \
+                  bist-gates-faults xreset-rtl hold-bench hold-fault \
                   xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures handoff
 
 signoff: final-quad final-top views-top

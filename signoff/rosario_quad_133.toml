@@ -81,3 +81,9 @@ reason = "each scan segment ends in a lockup latch (sg13g2_dllrq_1) that covers 
 top = "rosario_quad_bist_tb"
 files = ["tb/rosario_quad_bist_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Read suppression, two different images on one-ring windows, where a held bit that is not cleared gives a stale word
+[[extra_bench]]
+top = "rosario_quad_hold_tb"
+files = ["tb/rosario_quad_hold_tb.sv"]
+plusargs = ["+seed=1", "+period_ns=7.5"]
