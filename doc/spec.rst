@@ -77,7 +77,18 @@ A partition holds its 128 x 128 pixels in four 512 x 64 banks. Bank
 ``b = 2 (v mod 2) + (u mod 2)`` holds the pixels of one parity pair. Pixel
 (u, v) lies in word ``(v / 2) * 8 + u / 16`` of its bank, at byte
 ``(u / 2) mod 8``. The four pixels of a bilinear neighbourhood always lie in
-four different banks, so each sample reads every bank once.
+four different banks, so each sample takes one word from every bank.
+
+A bank is read only for a new word. Each bank keeps the word address of its
+last read and a held bit, and its capture register keeps the word that read
+returned. A point reads the bank where its word address differs from the last
+read or the bit is clear, and otherwise takes the held word, with the bank's
+``A_MEN`` and ``A_REN`` both low. A cycle with a point and no write to the
+bank sets the bit, and any other cycle clears it, so the first point of every
+pass reads all four banks, and so does the first point after a write, a BIST
+run or a reset. A word spans 16 columns, and consecutive angles move a ring-r
+sample by about ``r * 2 pi / 512`` pixels, so about 27% of points read a new
+word over rings 1 to 126, 53% at ring 126 and under 5% below ring 10.
 
 The top pairs camera words 2j and 2j+1 of a row, which hold 16 pixels, and
 writes them to the owning partition as two bank words: first the eight pixels
