@@ -342,7 +342,7 @@ power-groups:
 	  for run in workload bist; do \
 	    log=$(POWER_GROUPS)/$${level}_$$run.log; \
 	    echo "power-groups: $$level on the $$run run, log in $$log"; \
-	    LEVEL=$$level POWER_RUN=$(POWER_RUNS)/$${level}_$$run BUILD_DIR=$(BUILD) $(PNR) scripts/power_groups.tcl > $$log 2>&1 \
+	    LEVEL=$$level POWER_RUN=$(POWER_RUNS)/$${level}_$$run BUILD_DIR=$(BUILD) $(POWER_TIMER) scripts/power_groups.tcl > $$log 2>&1 \
 	      || { failed=$$((failed + 1)); tail -n 3 $$log; }; \
 	    grep -e '^power: sum ' -e '^clock: ' $$log; \
 	  done; \
