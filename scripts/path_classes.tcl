@@ -38,6 +38,7 @@ proc path_classes {} {
   set capture [cells_matching $registers {(bank_captured|bank[01]_capture)\[}]
   set notch [cells_matching $registers {u_notch\.g_place\[\d+\]\.u_place\.}]
   set median [cells_matching $registers {u_median\.}]
+  set enables [cell_pins [cells_matching $registers {u_sampler\.(bank_men|bank_ren|bank_wen|word_held|last_address)}] {D}]
   set resets [cell_pins $registers {RESET_B SET_B}]
   set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
   set gate_pins [cell_pins $gates {GATE SCE}]
@@ -59,6 +60,9 @@ proc path_classes {} {
   }
   if {[llength $median]} {
     lappend classes median [list -from $median]
+  }
+  if {[llength $enables]} {
+    lappend classes bank_enables [list -to $enables]
   }
   lappend classes input_ports [list -from [all_inputs -no_clocks]]
   lappend classes output_ports [list -to [all_outputs]]
