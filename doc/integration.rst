@@ -6,8 +6,9 @@ holds the four quadrant partitions (``rosario_quad``) two by two about a
 vertical spine, the spine's logic and its two reference banks, and the 16
 pixel banks inside the partitions. You place it from its abstract and its
 merged GDS, and time it from its Liberty views, or flat from its netlists
-and extracted wires. Every figure below comes from the final layouts of run
-r23, which passed sign-off at both levels, unless it names another source.
+and extracted wires. Every figure below comes from the final layouts of
+release 1.2 at commit 44b5ce0, which passed sign-off at both levels in run
+r30, unless it names another source.
 
 Outline
 -------
@@ -85,7 +86,7 @@ block's own shapes. The clearance on each layer was derived as follows:
 
 #. The distance from each edge to the nearest block shape was measured in
    the final GDS on each metal layer by ``scripts/edge_distances.py``
-   (run r23, ``make integration-figures``).
+   (run r30, ``make integration-figures``).
 #. The kit's spacing for the layer was taken from the technology LEF and
    the kit's DRC rules. On Metal1 to Metal5 it is 0.60 µm at most, where
    one of the shapes is wider than 10 µm over a parallel run of more than
@@ -97,14 +98,16 @@ block's own shapes. The clearance on each layer was derived as follows:
    no clearance is needed.
 
 ========== ==================================== ========== ====================
-Layer      Nearest block shape (run r23)        Spacing    Clearance the chip
+Layer      Nearest block shape (run r30)        Spacing    Clearance the chip
                                                 (µm)       leaves (µm)
 ========== ==================================== ========== ====================
 Metal1     18.68 µm in, north and south         0.60       none
-Metal2     0.70 µm in, south                    0.60       none
+Metal2     0.38 µm in at the west, beside the   0.60       none
+           pixel pins, and 0.70 µm in at the
+           south
 Metal3     pins at the west and east edges,     0.24       0.24 at the west and
-           0.73 µm in at the south                         east edges
-Metal4     pins at the south edge, 0.38 µm in   0.24       0.24 at the south
+           0.70 µm in at the south                         east edges
+Metal4     pins at the south edge, 0.85 µm in   0.24       0.24 at the south
            at the west and east                            edge
 Metal5     0.74 µm in, south                    0.60       none
 TopMetal1  taps and trunk ends at the north     1.64       1.64 at the north
@@ -113,9 +116,9 @@ TopMetal1  taps and trunk ends at the north     1.64       1.64 at the north
 TopMetal2  25.24 µm in, north                   5.00       none
 ========== ==================================== ========== ====================
 
-On Metal4 the shapes 0.38 µm in from the west and east edges are the
-router's 0.2 µm jogs beside the pixel and result pins, at most 3.6 µm long,
-so the 0.60 µm rule cannot apply to them and 0.24 µm does.
+On Metal2 the shape 0.38 µm in from the west edge is a 0.2 µm jog of the
+router beside a pixel pin, 0.68 µm long with its via pad, so the 0.60 µm
+rule cannot apply to it and 0.24 µm does.
 The TopMetal2 figure is the kit's recommended spacing for lines wider than
 5 µm over a run of more than 50 µm, and its plain spacing is 2.00 µm. The
 chip's wires that land on a pin or a tap are exempt from the clearance, but
@@ -129,7 +132,7 @@ Clocks
 register and every bank's ``A_CLK``. The insertion delay below runs from the
 ``clk`` pin, driven by the ``sg13g2_buf_4`` that the constraints assume, to
 each sink. It was measured flat across the hierarchy, with both levels'
-final netlists, their extracted wires and 5% OCV, in every mode (run r23).
+final netlists, their extracted wires and 5% OCV, in every mode (run r30).
 The earliest figure is the smallest early arrival and the latest the
 largest late arrival at any sink. The mean latency of a sink lies midway
 between its early and late arrival, and the skew is the spread of the mean
@@ -139,14 +142,14 @@ latency over all sinks.
 Mode    Corner Earliest  Latest   Mean latency   Skew  Banks, mean
                 (ns)      (ns)     (ns)           (ns)  (ns)
 ======= ====== ========= ======== ============== ===== ==============
-func    slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
-func    fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
-shift   slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
-shift   fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
-capture slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
-capture fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
-bist    slow   2.893     3.680    3.046 to 3.505 0.459 3.093 to 3.211
-bist    fast   1.241     1.534    1.306 to 1.461 0.155 1.306 to 1.361
+func    slow   2.571     3.325    2.706 to 3.167 0.460 2.731 to 2.804
+func    fast   1.092     1.396    1.149 to 1.329 0.180 1.149 to 1.184
+shift   slow   2.571     3.325    2.706 to 3.167 0.460 2.731 to 2.804
+shift   fast   1.092     1.396    1.149 to 1.329 0.180 1.149 to 1.184
+capture slow   2.571     3.325    2.706 to 3.167 0.460 2.731 to 2.804
+capture fast   1.092     1.396    1.149 to 1.329 0.180 1.149 to 1.184
+bist    slow   2.571     3.325    2.706 to 3.167 0.460 2.731 to 2.804
+bist    fast   1.092     1.396    1.149 to 1.329 0.180 1.149 to 1.184
 ======= ====== ========= ======== ============== ===== ==============
 
 The clock paths do not change with the mode, so the four modes give the
@@ -156,35 +159,35 @@ same figures. The block meets both of the specification's clock targets
 * The insertion delay of at most 5.1 ns bounds the latest arrival at every
   flop and bank, counted from the ``clk`` pin. It caps the latency that the
   chip's tree must match at the camera-interface and reject-timing blocks,
-  which share the clock root with this block. The block reaches 3.680 ns at
+  which share the clock root with this block. The block reaches 3.325 ns at
   the slow corner.
 * The skew of at most 0.8 ns bounds the spread of mean latency over every
   flop and bank of the block, the partitions' included. The block reaches
-  0.459 ns at the slow corner.
+  0.460 ns at the slow corner.
 
 The pixel and result budgets count from the clock at a reference register,
 which the hand-off SDC names in each ``-reference_pin``. It is the top's
-register whose latency lies nearest the mean of the top's own registers,
-and its mean latency in the flat timing is 3.368 ns at the slow corner and
-1.412 ns at the fast corner (run r23). You should bring the
-camera-interface and reject-timing registers to that latency from the
-common root. Any difference moves the
-budgets of ``pix_*`` and ``res_*`` by the same amount. Each Liberty view
+register whose latency lies nearest the mean of the top's own registers
+(``u_result_queue.g_entry[2].word[0]``), and its mean latency in the flat
+timing is 3.059 ns at the slow corner and 1.285 ns at the fast corner (run
+r30). You should bring the camera-interface and reject-timing registers to
+that latency from the common root. Any difference moves the budgets of
+``pix_*`` and ``res_*`` by the same amount. Each Liberty view
 also carries the minimum and maximum clock tree path from ``clk`` as a
 function of the slew at the pin, for a chip-level tree builder that reads
 only the views.
 
 ``apb_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other in
-the func, capture and bist modes. Their trees inside the block reach 0.527
-and 1.619 ns at the slow corner, with 0.022 and 0.075 ns of skew (run r23),
+the func, capture and bist modes. Their trees inside the block reach 0.506
+and 1.564 ns at the slow corner, with 0.025 and 0.050 ns of skew (run r30),
 and they need no balancing with ``clk``. In shift mode the tester runs
 ``apb_clk`` at the shift rate (40 ns), in phase with ``clk``, because the
 chains pass from the ``apb_clk`` flops into the ``clk`` flops through a
 lockup latch. The constraints then time the two clocks as one. The flat
-timing in shift mode leaves 1.319 ns of hold slack at the fast corner on
-the paths from ``clk`` into ``apb_clk`` flops and at least 14.9 ns of setup
-slack between the clocks (run r23). The chip must therefore deliver
-``apb_clk`` to its pin no later than 1.319 ns after ``clk`` reaches its
+timing in shift mode leaves 1.215 ns of hold slack at the fast corner on
+the paths from ``clk`` into ``apb_clk`` flops and at least 15.4 ns of setup
+slack between the clocks (run r30). The chip must therefore deliver
+``apb_clk`` to its pin no later than 1.215 ns after ``clk`` reaches its
 own pin in shift mode.
 
 Resets
@@ -229,7 +232,7 @@ Port budgets
 ------------
 
 The block was closed against these budgets, from its sign-off limits and
-configuration (run r23). Each figure is the delay outside the block, from
+configuration (run r30). Each figure is the delay outside the block, from
 the clock edge at the reference register to the pin for an input and from
 the pin to the next register for an output, so the block took the rest of
 the period. Every minimum budget is 0 ns, so the block meets hold even where
@@ -286,58 +289,77 @@ north or south edge, over the full width of its straps. No feed points are
 set in the sign-off configuration, so sign-off fed each rail over these
 pins, all at the same ideal supply.
 
-The currents below are 1.25 times the larger power of the whole block. The
-BIST run draws 222.83 mW, with each partition counted at its workload power
-of 46.53 mW, and the workload run 206.64 mW (run r23). At 1.25 x 222.83 mW
-and 1.20 V each rail carries 232.1 mA, 38.7 mA a tap on average. The share
-of each tap comes from the static drop analysis of the BIST run, scaled by
-1.25:
+A pixel bank is read only when a point needs a new word, which happens for
+about 27% of the points over the workload, and the bank's ``A_MEN`` and
+``A_REN`` stay low for the others (Pixel banks section of the Rosario-BIE
+specification). The partition therefore draws less current on the workload
+than in BIST, 24.09 mW against 41.73 mW (run r30). Both of the top's power runs
+count each partition at its BIST power of 41.73 mW, the larger of its two
+runs. The block then draws 203.55 mW in the BIST run and 187.37 mW in the
+workload run (run r30).
+
+The currents below are 1.25 times the larger power of the whole block. At
+1.25 x 203.55 mW and 1.20 V each rail carries 212.0 mA, 35.3 mA a tap on
+average. The share of each tap comes from the static drop analysis of the
+BIST run, scaled by 1.25 (run r30, ``make integration-figures``):
 
 ============ ====== ============================= ============================= ======= =======
 Trunk        Edge   ``VDD`` shapes, x (µm)        ``VSS`` shapes, x (µm)        ``VDD`` ``VSS``
                                                                                 (mA)    (mA)
 ============ ====== ============================= ============================= ======= =======
-West channel south  1,379.64 to 1,386.64          1,390.64 to 1,397.64          8.8     11.9
-Spine        south  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       86.2    95.1
+West channel south  1,379.64 to 1,386.64          1,390.64 to 1,397.64          8.0     10.9
+Spine        south  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       78.7    86.9
                     1,812.83                      1,845.37
-East channel south  1,860.12 to 1,867.12          1,871.12 to 1,878.12          7.9     9.9
-West channel north  1,379.64 to 1,386.64          1,390.64 to 1,397.64          11.2    10.7
-Spine        north  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       107.9   95.5
+East channel south  1,860.12 to 1,867.12          1,871.12 to 1,878.12          7.2     9.0
+West channel north  1,379.64 to 1,386.64          1,390.64 to 1,397.64          10.2    9.8
+Spine        north  7 of 10 µm, 1,412.39 to       7 of 10 µm, 1,444.93 to       98.7    87.4
                     1,812.83                      1,845.37
-East channel north  1,860.12 to 1,867.12          1,871.12 to 1,878.12          10.1    9.0
+East channel north  1,860.12 to 1,867.12          1,871.12 to 1,878.12          9.2     8.2
 ============ ====== ============================= ============================= ======= =======
 
 The spine's taps carry more than four fifths of the current, so the chip's
-straps to them must be the widest.
+straps to them must be the widest. Every tap carries less than in release
+1.1, which counted each partition at its workload power of 46.53 mW and
+gave 232.1 mA a rail (run r23), so straps sized for release 1.1 still
+serve.
 
-The static drop inside the block, summed over the levels at 1.25 times each
-level's larger power, is 0.710% (8.52 mV at 1.20 V) against the
-specification's 2% (Budgets section of the Rosario-BIE specification). The
-partition takes 0.031% and the top 0.678% (run r23, ``make power-runs`` and
+The static drop inside the block, summed over the levels, is 0.664%
+(7.97 mV at 1.20 V) against the specification's 2% (Budgets section of the
+Rosario-BIE specification). Each level's drop in each run is scaled in
+proportion to 1.25 times the level's larger power, and the larger of the
+two scaled drops counts. At both levels that is the workload's drop. The
+partition takes 0.045% and the top 0.619% (run r30, ``make power-runs`` and
 ``make check-ir``):
 
 ================ ============ ============ =================== ===========
 Level            Workload     BIST         Drop at 1.25 x the  Limit
                  (mW, drop)   (mW, drop)   larger power
 ================ ============ ============ =================== ===========
-``rosario_quad`` 46.53,       42.49,       0.031%              0.6%
-                 0.022%       0.023%
-``rosario_bie``  206.64,      222.83,      0.678%              1.0%
-                 0.503%       0.526%
-Sum                                        0.710%              2%
+``rosario_quad`` 24.09,       41.73,       0.045% (workload    0.6%
+                 0.021%       0.018%       x 2.165)
+``rosario_bie``  187.37,      203.55,      0.619% (workload    1.0%
+                 0.456%       0.479%       x 1.358)
+Sum                                        0.664%              2%
 ================ ============ ============ =================== ===========
+
+For comparison, release 1.1 summed to 0.710% (run r23). The partition's
+share rose from 0.031% although its power fell, because its workload drop
+is now scaled by 2.165 up to 1.25 times its BIST power.
 
 Power and drop were analysed at the typical corner (1.20 V, 25 °C). Because
 the taps were ideal supplies, the drop in the chip's grid up to the taps
 adds to these figures. The chip's grid must feed all six taps of each rail,
 at one potential, and carry the currents in the table. If the block's cells
 are to stay within 2% in all, the chip's grid may drop at most the
-remaining 1.29% (15.5 mV) up to the taps.
+remaining 1.34% (16.0 mV) up to the taps.
 
-Sign-off does not analyse current density, so electromigration was not
-checked in the block or at its taps. The largest current in one segment of
-the block's grid was 19.3 mA on a spine strap of ``VDD`` next to its south
-tap, in the BIST run before the factor of 1.25 (run r23). You must check
+Sign-off reports the current in every segment of the grid but does not check
+it against the kit's limits, so electromigration was not checked in the
+block or at its taps. The largest current in one segment of the block's
+grid was 17.6 mA, on the second ``VDD`` strap of the spine from the west
+(x 1,477.46 to 1,487.46 µm) next to its south tap, in the sign-off BIST run
+before the factor of 1.25 (run r30). Release 1.1 gave 19.3 mA, also on a
+``VDD`` strap of the spine next to its south tap (run r23). You must check
 the chip's straps to the taps against the kit's current limits.
 
 Fill and density
@@ -351,8 +373,8 @@ the kit's density rules for the whole die.
 The block's SPEF and Liberty views were extracted without fill, so they
 leave out the fill's capacitance. Fill adds capacitance to the block's wires
 and takes from its margins, of which the thinnest are the partition's
-setup slack of +0.455 ns at the slow corner and its hold slack of
-+0.029 ns at the fast corner (run r23 sign-off). You should extract the
+setup slack of +0.542 ns at the slow corner and its hold slack of
++0.030 ns at the fast corner (run r30 sign-off). You should extract the
 block again with the chip's fill and time it flat in all four modes before
 tape-out.
 
@@ -373,22 +395,23 @@ these figures. An input without a diode states no diffusion area, and where
 the chip's wire on it breaks the ratio, the chip adds a diode on its own
 side of the pin.
 
-Inside, the block holds 2,283 ``sg13g2_antennanp`` diodes, all in the
-top's final netlist; the partition's final netlist holds none (run r23).
-Of the top's diodes, 19 sit on its own input ports (15 on ``pix_data``, 2
-on ``pix_mold``, and one each on ``pix_valid`` and ``tap_tck``). The others stand beside the partitions' inputs and the gates
-that the partitions' outputs drive, or were added by the antenna repair
-after global routing.
+Inside, the block holds 2,281 ``sg13g2_antennanp`` diodes: 2,277 in the
+top's final netlist and one in each partition, on a net of the partition's
+own logic (run r30). Of the top's diodes, 22 sit on its own input ports (19
+on ``pix_data`` and one each on ``clk``, ``pix_sof`` and ``res_ready``).
+The others stand beside the partitions' inputs and the gates that the
+partitions' outputs drive, or were added by the antenna repair after global
+routing.
 
 Spare cells
 -----------
 
 The flow places groups of spare cells over the rows of both levels, with
 instance names that begin with ``spare_``: 135 cells in each partition
-and 120 at the top, 660 in all (run r23). Every input of a spare cell is tied low by a tie cell of its group,
-its outputs are open, and no spare cell is on a scan chain. The cells of a
-group and the groups' places are given in the Spare cells section of the
-Rosario-BIE floorplan.
+and 120 at the top, 660 in all (run r30). Every input of a spare cell is
+tied low by a tie cell of its group, its outputs are open, and no spare cell
+is on a scan chain. The cells of a group and the groups' places are given
+in the Spare cells section of the Rosario-BIE floorplan.
 
 A metal-only change uses them as follows:
 
@@ -452,7 +475,7 @@ To time the block flat inside the chip, read both netlists, link
 partition's SPEF once for each of ``u_quad_sw``, ``u_quad_nw``,
 ``u_quad_ne`` and ``u_quad_se`` with that instance as its path. This is
 what ``make flat-timing`` does for each mode at the slow and fast corners,
-and its figures for run r23 are those of the Clocks section. To check a
+and its figures for run r30 are those of the Clocks section. To check a
 copy of the hand-off, run ``sha256sum -c SHA256SUMS`` in its folder.
 
 The 133 MHz grade
@@ -467,38 +490,86 @@ shift). What differs for integration:
 
 * The layouts, netlists, views and SPEF are the grade's own. Do not mix
   them with the 125 MHz part's.
-* The banks take their clock before the registers (``doc/floorplan.rst``,
-  The 133 MHz grade), so the earliest sinks in the table below are banks.
+* The banks take their clock before the registers (The 133 MHz grade
+  section of the Rosario-BIE floorplan), so the earliest sinks in the table
+  below are banks.
 * The top's input port buffers are ``sg13g2_buf_8`` at their ports, so each
   input presents that cell's pin to the chip, and its hold at the fast
-  corner is thinner: +0.015 ns flat on ``tap_tms``.
+  corner is thinner. The flat timing gives +0.033 ns from ``tap_tms`` into
+  the TAP's state register, against +0.048 ns on the 125 MHz part's input
+  ports (run r30). Release 1.1 of the grade had +0.015 ns on ``tap_tms``
+  (run r26).
+* The thinnest margins that the chip's fill takes from are the partition's
+  setup slack of +0.230 ns at the slow corner (sign-off) and the hold of
+  +0.033 ns on ``tap_tms`` (run r30).
 * The power is higher by the clock rate, and so are the tap currents.
 
-Clocks, measured flat as above on the grade's layouts at commit 015ed10
-(run r26):
+The nearest block shapes differ from the table under Clearance at the edges
+only on Metal2, where none lies within 20.27 µm of the west edge, so the
+clearance is the same. The top's final netlist holds 2,249 diodes, 2 of them
+on its input ports (``pix_data[36]`` and ``res_ready``), and the partition's
+holds none (run r30).
+
+Clocks, measured flat as above on the grade's layouts at commit 44b5ce0
+(run r30):
 
 ======= ====== ========= ======== ============== ===== ==============
 Mode    Corner Earliest  Latest   Mean latency   Skew  Banks, mean
                 (ns)      (ns)     (ns)           (ns)  (ns)
 ======= ====== ========= ======== ============== ===== ==============
-func    slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
-func    fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
-shift   slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
-shift   fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
-capture slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
-capture fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
-bist    slow   2.645     3.561    2.784 to 3.391 0.607 2.784 to 2.917
-bist    fast   1.098     1.477    1.156 to 1.407 0.251 1.156 to 1.207
+func    slow   2.897     3.906    3.049 to 3.720 0.671 3.049 to 3.146
+func    fast   1.166     1.580    1.227 to 1.505 0.278 1.227 to 1.271
+shift   slow   2.897     3.906    3.049 to 3.720 0.671 3.049 to 3.146
+shift   fast   1.166     1.580    1.227 to 1.505 0.278 1.227 to 1.271
+capture slow   2.897     3.906    3.049 to 3.720 0.671 3.049 to 3.146
+capture fast   1.166     1.580    1.227 to 1.505 0.278 1.227 to 1.271
+bist    slow   2.897     3.906    3.049 to 3.720 0.671 3.049 to 3.146
+bist    fast   1.166     1.580    1.227 to 1.505 0.278 1.227 to 1.271
 ======= ====== ========= ======== ============== ===== ==============
 
-The registers alone span 3.013 to 3.391 ns of mean latency at the slow
-corner and 1.255 to 1.407 ns at the fast one. Both clock targets hold: 3.561
-ns of insertion delay against 5.1 ns, and 0.607 ns of skew against 0.8 ns.
+The registers alone span 3.257 to 3.720 ns of mean latency at the slow
+corner and 1.327 to 1.505 ns at the fast one. Both clock targets hold: 3.906
+ns of insertion delay against 5.1 ns, and 0.671 ns of skew against 0.8 ns.
+The reference register of the grade's hand-off SDC is
+``u_merger.push_data[23]``, with a mean latency of 3.555 ns at the slow
+corner and 1.421 ns at the fast corner. In shift mode the flat timing leaves
+1.291 ns of hold slack at the fast corner from ``clk`` into ``apb_clk``
+flops and at least 14.3 ns of setup slack between the clocks (run r30). The
+chip must therefore deliver the grade's ``apb_clk`` no later than 1.291 ns
+after ``clk`` in shift mode.
 
-Power and drop of the grade, at 133 MHz, as in the Power section (run r26):
+Power and drop of the grade, at 133 MHz, are found as in the Power section
+(run r30). The partition draws 25.81 mW on the workload and 43.88 mW in
+BIST, and the top counts it at 43.88 mW in both runs. The block draws
+214.21 mW in the BIST run and 197.12 mW in the workload run. At
+1.25 x 214.21 mW and 1.20 V each rail carries 223.1 mA, 37.2 mA a tap on
+average:
 
-The BIST run draws 237.48 mW and the workload 220.37 mW; each partition's
-workload draws 49.67 mW. At 1.25 x 237.48 mW each rail carries 247.4 mA,
-41.2 mA a tap on average, the spine's taps 91.6 and 115.2 mA of ``VDD``
-(south, north). The static drop summed over the levels is 0.753%: 0.030%
-in the partition and 0.724% at the top, against 0.6%, 1.0% and 2%.
+============ ====== ======= =======
+Trunk        Edge   ``VDD`` ``VSS``
+                    (mA)    (mA)
+============ ====== ======= =======
+West channel south  8.4     11.4
+Spine        south  82.5    91.2
+East channel south  7.6     9.5
+West channel north  10.8    10.3
+Spine        north  104.2   92.1
+East channel north  9.7     8.6
+============ ====== ======= =======
+
+================ ============ ============ =================== ===========
+Level            Workload     BIST         Drop at 1.25 x the  Limit
+                 (mW, drop)   (mW, drop)   larger power
+================ ============ ============ =================== ===========
+``rosario_quad`` 25.81,       43.88,       0.046% (workload    0.6%
+                 0.021%       0.019%       x 2.125)
+``rosario_bie``  197.12,      214.21,      0.652% (workload    1.0%
+                 0.480%       0.504%       x 1.358)
+Sum                                        0.698%              2%
+================ ============ ============ =================== ===========
+
+The sum of 0.698% (8.37 mV) leaves the chip's grid at most 1.30% (15.6 mV)
+up to the taps. Release 1.1 of the grade summed to 0.753% (run r26). The
+largest current in one segment was 18.5 mA, on the same ``VDD`` strap of the
+spine next to its south tap, in the sign-off BIST run before the factor of
+1.25 (run r30).
