@@ -277,8 +277,8 @@ levels:
 ================================ =========== ===========================
 Share                            Limit (ns)  Reason
 ================================ =========== ===========================
-Partition, root to register      about 2.0   Fourteen to sixteen levels
-                                             of buffers at fanout 8
+Partition, root to register      about 1.7   Nine to eleven stages of
+                                             buffers at fanout 8
 Top, ``clk`` pin to partition    about 2.0   About 1.2 mm from the south
 pins and spine registers                     pin to the die centre
 Skew inside the partition        0.25        ``-max_skew`` of the tree
@@ -294,6 +294,41 @@ apart, on one leaf in the middle of the spine, and their clock pins saw
 the registers. Hold into a bank rises with the slew at its clock pin, so
 the stage fails if a bank clock pin has more than 0.15 ns of slew at the
 slow corner.
+
+The tree builder puts a buffer on the trunk every 250 µm at the top and
+every 400 µm in the partition. Release 1.1 used 250 µm at both levels, and
+its partition tree was 13 to 14 stages deep, with 63 buffers or inverters
+that drove a single load, most of them repeaters on the trunk. Neither the
+balance nor the insertion limit needed them, since the leaves hold the
+skew and the whole die's insertion had 1.5 ns to spare. At 400 µm the tree
+is shorter and draws less, and its skew stays within the partition's
+0.25 ns. At 600 µm the skew reached 0.31 ns, so the partition keeps
+400 µm. The figures are those of the power runs on the workload at the
+typical corner (``make power-groups``) and of the tree builder at the
+slow corner:
+
+================================ ============= ============= ============= =============
+Partition clock network          1.1, 125 MHz  1.2, 125 MHz  1.1, 133 MHz  1.2, 133 MHz
+================================ ============= ============= ============= =============
+Cells in the network             672           623           605           595
+Stages to a register             13 to 14      9 to 10       11 to 12      9 to 11
+Buffers or inverters driving one 63            17            36            15
+load
+Latency in the tree builder (ns) 1.87 to 2.04  1.44 to 1.67  1.70 to 1.95  1.63 to 1.79
+Skew in the tree builder (ns)    0.17          0.23          0.25          0.16
+Whole die, insertion and skew    3.55, 0.35    3.24, 0.38    3.45, 0.55    3.70, 0.56
+(ns, ``make check-clocks``)
+Clock network power (mW)         4.95          4.27          5.09          4.39
+Share of the workload power      10.6%         17.7%         10.2%         17.0%
+================================ ============= ============= ============= =============
+
+On the 1.2 placement at 125 MHz, a tree at 250 µm was 14 stages deep, with
+43 cells of a single load, latency 1.74 to 2.00 ns and 0.26 ns of skew. The
+network's share rises only because the banks no longer dominate the total.
+The four clock gates in front of the bank capture registers count in the
+network, and the capture registers' own clock power falls with them, in
+the registers' group. The grade's whole-die insertion rose by 0.25 ns,
+for a reason not traced, and stays 1.4 ns within the limit.
 
 Once the tree stands, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the tree's
@@ -447,9 +482,9 @@ and spare cells, with the core clock at 7.5 ns (``make GRADE=133``, in
 ``build/grade_133``). The trial timing of the 1.0 layouts at 7.5 ns (run
 r25) put every class of paths at +0.41 ns or more but the bank reads:
 -0.052 ns in the partition and -0.009 ns at the top. The grade's flow adds
-the steps below; each is switched off for the 125 MHz part, whose layouts
-``make check-layouts-1.0`` finds equal to release 1.0's. The figures are
-those of the grade's layouts at commit 015ed10 (run r26).
+the steps below; each is switched off for the 125 MHz part. The figures are
+those of the grade's layouts at commit 015ed10 (run r26), unless they name
+release 1.2.
 
 Bank read paths
 ~~~~~~~~~~~~~~~
@@ -463,13 +498,26 @@ partition, 128 at the top), lets the load repair buffer again only the nets
 whose wire needs it, and then marks every net on a data output
 do-not-touch, so that no setup repair buffers it later
 (``flow/common/bank_reads.tcl``). In the partition all 256 nets stay
-direct. At the top the load repair buffered three of the 128 again
-(``u_refstore.u_bank1`` A_DOUT[60] to [62]), with 3 to 5 fF of wire on
-either side of the buffer, which the bank's output would drive unbuffered;
-why the repair chose them was not traced. They are the top's three worst
-reads, +0.351 to +0.364 ns, against +0.444 ns for the worst direct one (run
-r28, commit 45de07e, whose record lists the ten worst read paths of each
-level before and after).
+direct. In release 1.1 the top's load repair buffered three of the 128
+again (``u_refstore.u_bank1`` A_DOUT[60] to [62]), with 3 to 5 fF of wire
+on either side of the buffer, which the bank's output would drive
+unbuffered; why the repair chose them was not traced. They were the top's
+three worst reads, +0.351 to +0.364 ns, against +0.444 ns for the worst
+direct one (run r28, commit 45de07e, whose record lists the ten worst read
+paths of each level before and after). Release 1.2 marks the top's nets
+do-not-touch before the load repair, so all 128 stay direct, and the
+top's reads keep +0.642 ns (run r30).
+
+In release 1.2 each partition bank's 64 capture registers take their clock
+through a clock gate, which opens on the edge after a functional read and
+on the BIST collar's ``capture_due``. The gate sets the capture clock a
+little later than the registers around it. At the slow corner in the
+grade's partition, the capture registers' clock arrives at 1.68 to 1.88 ns,
+the sampler's at 1.59 to 1.76 ns and the banks' at 1.35 to 1.51 ns (1.55 to
+1.77, 1.43 to 1.58 and 1.39 to 1.57 ns at 125 MHz). The reads gain what the
+paths behind the capture registers lose: the reads keep +0.401 ns at
+7.5 ns and +0.542 ns at 8 ns, and the paths behind the capture registers
++2.793 ns and +3.002 ns (run r30).
 
 Bank clock schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -510,10 +558,12 @@ Flat, at the slow corner, the banks' clock pins now arrive between 2.784 and
 0.607 ns of skew against the limit of 0.8 ns, and 3.561 ns of insertion
 delay against 5.1 ns.
 
-A later capture clock was not used. The paths behind the capture
-registers keep +2.956 ns in the partition and +1.249 ns at the top, so the
-measure that the plan asks for first shows room, but the direct wire and
-the earlier bank clock close the reads without moving their delay on.
+Release 1.1 used no later capture clock. The paths behind the capture
+registers kept +2.956 ns in the partition and +1.249 ns at the top, so the
+measure that the plan asks for first showed room, but the direct wire and
+the earlier bank clock closed the reads without moving their delay on. In
+release 1.2 the partition's capture clock gates add a little delay, as
+described under Bank read paths.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -305,21 +305,23 @@ whose names begin with ``spare_``, are on none. Chain i runs from
 ``u_quad_sw``, ``u_quad_nw``, ``u_quad_ne``, ``u_quad_se``, and then through
 a segment of the top to ``scan_out[i]``. Each partition segment ends in a
 lockup latch. A top segment that holds ``apb_clk`` flops takes them first
-and has one more latch where the clock changes to ``clk`` (chain 0 in run
-r23). A latch adds no shift cycle. These are the lengths of run r23, the
-same as those of run r22:
+and has one more latch where the clock changes to ``clk`` (chain 0). A
+latch adds no shift cycle. These are the lengths of release 1.2 (run r30),
+the same in both parts. The read suppression added 44 registers to each
+partition, so each partition segment grew by 5 or 6 flops and each chain
+by 20 to 24 over release 1.1's 2,072 to 2,077:
 
 ===== ================= ===== ============== ============
 Chain Partition segment Top   Lockup latches Shift cycles
 ===== ================= ===== ============== ============
-0     385               532   5              2,072
-1     385               532   4              2,072
-2     385               533   4              2,073
-3     385               532   4              2,072
-4     385               532   4              2,072
-5     385               533   4              2,073
-6     385               532   4              2,072
-7     386               533   4              2,077
+0     390               532   5              2,092
+1     391               532   4              2,096
+2     390               533   4              2,093
+3     391               532   4              2,096
+4     391               532   4              2,096
+5     390               533   4              2,093
+6     391               532   4              2,096
+7     391               533   4              2,097
 ===== ================= ===== ============== ============
 
 The lengths change when the layout does. The hand-off file

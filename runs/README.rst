@@ -51,6 +51,13 @@ r26  ea42049     bie_133       sign-off   +0.362   0.000    +0.015   0        0 
 r27  015ed10     both          release    as r23   as r23   as r23   0        0     as r23     ``r27_release``
 r28  45de07e     all four      release    as r23,  as r23,  as r23,  0        0     as r23,    ``r28_release``
                                           r26      r26      r26                     r26
+r29  45de07e     both          power      \-       \-       \-       \-       \-    \-         ``r29_power_breakdown``
+r30  44b5ce0     rosario_quad  sign-off   +0.542   0.000    +0.030   0        0     446,145    ``r30_power_recovery``
+r30  44b5ce0     rosario_bie   sign-off   +0.592   0.000    +0.048   0        0     420,618    ``r30_power_recovery``
+r30  44b5ce0     whole chip    flat       +0.542   0.000    +0.046   \-       \-    \-         ``r30_power_recovery``
+r30  44b5ce0     quad_133      sign-off   +0.230   0.000    +0.050   0        0     457,924    ``r30_power_recovery``
+r30  44b5ce0     bie_133       sign-off   +0.625   0.000    +0.035   0        0     430,922    ``r30_power_recovery``
+r30  44b5ce0     chip, 133     flat       +0.230   0.000    +0.033   \-       \-    \-         ``r30_power_recovery``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
