@@ -8,8 +8,27 @@ package rosario_quad_hold_pkg;
   bit         read_seen [4];
   logic [8:0] read_address [4];
   bit         write_seen [4];
+  bit         write_pin_seen [4];
   bit         stray_seen [4];
   int         probes = 0;
+
+  // Capture clock pulses of the last clock edge, set by the gate probes
+  bit         pulse_seen [4];
+  int         gate_probes = 0;
+
+  // Find a bank number 0 to 3 in an instance path, after the given scope name
+  function automatic int bank_in_path(string path, string scope);
+    for (int index = 0; index + scope.len() < path.len(); index++) begin
+      if (path.substr(index, index + scope.len() - 1) == scope) begin
+        for (int place = index + scope.len(); place < path.len(); place++) begin
+          if (path[place] >= "0" && path[place] <= "9") begin
+            return (path[place] <= "3") ? int'(path[place]) - int'("0") : -1;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
 
 endpackage
 
@@ -26,13 +45,7 @@ module rosario_quad_hold_probe (
 
   // Find the bank number in the instance path
   initial begin
-    string path;
-    path = $sformatf("%m");
-    for (int index = 0; index + 6 < path.len(); index++) begin
-      if (path.substr(index, index + 5) == "u_bank" && path[index + 6] >= "0" && path[index + 6] <= "3") begin
-        bank = int'(path[index + 6]) - int'("0");
-      end
-    end
+    bank = rosario_quad_hold_pkg::bank_in_path($sformatf("%m"), "u_bank");
     if (bank >= 0) begin
       rosario_quad_hold_pkg::probes++;
     end
@@ -44,6 +57,9 @@ module rosario_quad_hold_probe (
       if (enable === 1'b1 && write === 1'b1) begin
         rosario_quad_hold_pkg::write_seen[bank] = 1'b1;
       end
+      if (write !== 1'b0) begin
+        rosario_quad_hold_pkg::write_pin_seen[bank] = 1'b1;
+      end
       if (enable === 1'b1 && read === 1'b1 && write === 1'b0) begin
         rosario_quad_hold_pkg::read_seen[bank] = 1'b1;
         rosario_quad_hold_pkg::read_address[bank] = address;
@@ -51,6 +67,29 @@ module rosario_quad_hold_probe (
       if (enable !== 1'b1 && read !== 1'b0) begin
         rosario_quad_hold_pkg::stray_seen[bank] = 1'b1;
       end
+    end
+  end
+
+endmodule
+
+// Capture clock probe
+module rosario_quad_capture_probe (
+  input logic gated_clock
+);
+
+  int bank = -1;
+
+  // Take only the four capture gates, by the bank number of their generate scope
+  initial begin
+    bank = rosario_quad_hold_pkg::bank_in_path($sformatf("%m"), "g_capture");
+    if (bank >= 0) begin
+      rosario_quad_hold_pkg::gate_probes++;
+    end
+  end
+
+  always @(posedge gated_clock) begin
+    if (bank >= 0) begin
+      rosario_quad_hold_pkg::pulse_seen[bank] = 1'b1;
     end
   end
 
@@ -179,6 +218,10 @@ module rosario_quad_hold_tb;
     .address (A_ADDR)
   );
 
+  bind bie_clock_gate rosario_quad_capture_probe u_capture_probe (
+    .gated_clock (gated_clk)
+  );
+
   // Results
   int errors = 0;
   int checks = 0;
@@ -194,6 +237,18 @@ module rosario_quad_hold_tb;
   function automatic void fail_read(string message);
     read_errors++;
     if (read_errors <= MAX_PRINTED_FAILS) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  // Print the first few failed capture gate and bank write checks
+  int power_errors = 0;
+
+  function automatic void fail_power(string message);
+    power_errors++;
+    if (power_errors <= MAX_PRINTED_FAILS) begin
       fail(message);
     end else begin
       errors++;
@@ -337,6 +392,20 @@ module rosario_quad_hold_tb;
     end
   endfunction
 
+  // Capture gate bookkeeping
+  // A gate may open only on the edge after a read of its bank, or where the collar's compare is due. The compare
+  // of a checked BIST read opens all four gates two edges after the bench drives the read, one edge for the pin
+  // registers and one for the collar.
+  bit [2:0] check_history = '0;
+  bit       read_before [4];
+  int       capture_pulses [4];
+  int       compare_pulses [4];
+  int       last_written_bank = -1;
+
+  always @(posedge clk) begin
+    check_history <= {check_history[1:0], bist_men && bist_ren && bist_check};
+  end
+
   // Check bank reads at every edge
   // A point must read a bank whose held bit is clear, and must not read a bank again at the word it holds. The bit
   // is clear after a cycle with no point, after a write to that bank and after reset.
@@ -376,8 +445,9 @@ module rosario_quad_hold_tb;
       end
       for (int bank = 0; bank < 4; bank++) begin
         checks++;
-        if (write_seen[bank]) begin
-          fail_read($sformatf("pass %0d: bank %0d written during a pass", pass_number, bank));
+        if (write_pin_seen[bank]) begin
+          fail_power($sformatf("pass %0d ring %0d point %0d: bank %0d has A_WEN set while the pass's points run",
+                               pass_number, pass_ring, point, bank));
         end
         if (read_seen[bank]) begin
           if (!gap[bank] && read_address[bank] == 9'(last_read[bank])) begin
@@ -406,13 +476,42 @@ module rosario_quad_hold_tb;
       end
     end
 
+    // Check each capture clock pulse against its reason
+    for (int bank = 0; bank < 4; bank++) begin
+      bit reason;
+      reason = read_before[bank] || check_history[2];
+      if (rst_n) begin
+        checks++;
+        if (pulse_seen[bank] && !reason) begin
+          fail_power($sformatf("cycle %0d: bank %0d capture gate opened with %s", cycle, bank,
+                               "no read of the bank on the edge before and no BIST compare due"));
+        end
+        if (!pulse_seen[bank] && reason) begin
+          fail_power($sformatf("cycle %0d: bank %0d capture gate stayed shut after %s", cycle, bank,
+                               read_before[bank] ? "a read of the bank" : "a checked BIST read"));
+        end
+        if (pulse_seen[bank]) begin
+          capture_pulses[bank]++;
+        end
+        if (pulse_seen[bank] && check_history[2]) begin
+          compare_pulses[bank]++;
+        end
+      end
+      read_before[bank] = rst_n && read_seen[bank];
+      pulse_seen[bank] = 1'b0;
+    end
+
     // Skipped points lower both enables
     for (int bank = 0; bank < 4; bank++) begin
       if (rst_n && stray_seen[bank]) begin
         fail_read($sformatf("bank %0d: A_REN high or unknown without A_MEN", bank));
       end
+      if (write_seen[bank]) begin
+        last_written_bank = bank;
+      end
       read_seen[bank] = 1'b0;
       write_seen[bank] = 1'b0;
+      write_pin_seen[bank] = 1'b0;
       stray_seen[bank] = 1'b0;
     end
   end
@@ -508,32 +607,51 @@ module rosario_quad_hold_tb;
     idle(4);
   endtask
 
-  // Write local rows 0 to ROWS-1 of an image
+  // Write one word of an image, by local row and by the port's column and parity, for one edge
   // The port takes global rows and columns, so the local frame is mirrored here as the quadrant asks.
-  task automatic write_image(int image);
-    bit mirror_x;
+  function automatic bit mirror_x();
+    return cfg_quad == 2'd1 || cfg_quad == 2'd2;
+  endfunction
+
+  task automatic write_word(int image, int v, int column, int odd);
     bit mirror_y;
-    mirror_x = cfg_quad == 2'd1 || cfg_quad == 2'd2;
     mirror_y = cfg_quad == 2'd2 || cfg_quad == 2'd3;
+    wr_valid = 1'b1;
+    wr_odd = odd[0];
+    wr_row = 7'(mirror_y ? 127 - v : v);
+    wr_col = 3'(column);
+    for (int index = 0; index < 8; index++) begin
+      int x;
+      x = 16 * column + 2 * index + odd;
+      wr_data[8 * index +: 8] = images[image][v][mirror_x() ? 127 - x : x];
+    end
+    @(negedge clk);
+  endtask
+
+  // Write local rows 0 to ROWS-1 of an image
+  task automatic write_image(int image);
     note($sformatf("write image %s, %0d rows", image_name(image), ROWS));
     for (int v = 0; v < ROWS; v++) begin
       for (int column = 0; column < 8; column++) begin
         for (int odd = 0; odd < 2; odd++) begin
-          wr_valid = 1'b1;
-          wr_odd = odd[0];
-          wr_row = 7'(mirror_y ? 127 - v : v);
-          wr_col = 3'(column);
-          for (int index = 0; index < 8; index++) begin
-            int x;
-            x = 16 * column + 2 * index + odd;
-            wr_data[8 * index +: 8] = images[image][v][mirror_x ? 127 - x : x];
-          end
-          @(negedge clk);
+          write_word(image, v, column, odd);
         end
       end
     end
     wr_valid = 1'b0;
     idle(4);
+  endtask
+
+  // Write word 0 of one local bank again with its own data
+  // The write pins keep their last value after wr_valid falls, so they go on selecting this bank.
+  task automatic rewrite_first_word(int image, int bank);
+    write_word(image, bank / 2, mirror_x() ? 7 : 0, (bank % 2) ^ int'(mirror_x()));
+    wr_valid = 1'b0;
+    idle(4);
+    checks++;
+    if (last_written_bank != bank) begin
+      fail($sformatf("a write of word 0 of bank %0d reached bank %0d", bank, last_written_bank));
+    end
   endtask
 
   // Start one pass
@@ -646,21 +764,46 @@ module rosario_quad_hold_tb;
     image_window(second, WINDOW_WIDE, 1'b0, after);
   endtask
 
-  // BIST writes of the checkerboard background to the first words, with no read to load the capture registers
+  // BIST writes of the checkerboard background to the first words, then checked reads of them
+  // The collar compares the capture registers, so the checked reads pass only where capture_due opens the gates.
   task automatic write_pattern(int words);
-    note($sformatf("BIST writes the checkerboard to words 0 to %0d", words - 1));
+    note($sformatf("BIST writes and checks the checkerboard in words 0 to %0d", words - 1));
     bist_en = 1'b1;
+    bist_pattern = 2'b10;
     idle(3);
+
+    // Clear the fail bits
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+
+    // Write the background
     for (int address = 0; address < words; address++) begin
       bist_men = 1'b1;
       bist_wen = 1'b1;
       bist_addr = 9'(address);
-      bist_pattern = 2'b10;
       @(negedge clk);
       bist_men = 1'b0;
       bist_wen = 1'b0;
     end
-    idle(3);
+    idle(2);
+
+    // Read it back with the compare
+    for (int address = 0; address < words; address++) begin
+      bist_men = 1'b1;
+      bist_ren = 1'b1;
+      bist_check = 1'b1;
+      bist_addr = 9'(address);
+      @(negedge clk);
+      bist_men = 1'b0;
+      bist_ren = 1'b0;
+      bist_check = 1'b0;
+    end
+    idle(6);
+    checks++;
+    if (bist_fail !== 4'b0000) begin
+      fail($sformatf("BIST compare of the checkerboard failed, fail bits %b", bist_fail));
+    end
     bist_en = 1'b0;
     idle(4);
   endtask
@@ -739,6 +882,14 @@ module rosario_quad_hold_tb;
     write_image(0);
     image_window(0, WINDOW_BACK_TO_BACK, 1'b0, " after B");
 
+    // Leave the write pins on each bank in turn before a window
+    // A bank that decodes a write without wr_valid is then written, and not read, at every point of the pass.
+    note("write pins left on each bank before a window");
+    for (int bank = 0; bank < 4; bank++) begin
+      rewrite_first_word(0, bank);
+      image_window(0, WINDOW_RING_1, 1'b0, $sformatf(" after a write to bank %0d", bank));
+    end
+
     // Banks changed by BIST alone
     // Only a cycle without a point clears the bit here, because BIST writes through the macro's own port.
     reset_partition("the BIST pattern alone");
@@ -753,6 +904,20 @@ module rosario_quad_hold_tb;
     image_window(0, WINDOW_RING_1, 1'b0, "");
     write_pattern(8);
     run_window(1, 1'b0, RECORD_PATTERN, 1'b0, "pattern ring 1 after A");
+
+    // Capture gates found and opened by the compare
+    checks++;
+    if (gate_probes != 4) begin
+      fail($sformatf("found %0d capture gate probes, expected 4", gate_probes));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      checks++;
+      if (compare_pulses[bank] == 0) begin
+        fail($sformatf("bank %0d: no BIST compare opened the capture gate", bank));
+      end
+      note($sformatf("bank %0d capture gate: %0d pulses, %0d of them for BIST compares", bank,
+                     capture_pulses[bank], compare_pulses[bank]));
+    end
 
     // Totals
     checks++;
