@@ -295,7 +295,9 @@ in both parts; the RTL change of release 1.2 drew a new set at the top.
 Survivors are argued equivalent at the ports by reading the RTL, not by
 proof. Two of them, 96 and 112, lie in logic that release 1.2 added or
 now leans on, and no better test was written for them before the release
-run; they stay listed as misses.
+run. Commit 026e5d2, after it, adds checks to the partition's hold bench
+that fail on both changes (``make hold-fault``), but the top's mutant runs
+do not run that bench, so they stay listed as misses of release 1.2.
 
 ========= ============================================ ==============================================
 Mutant    Change                                       Why no port shows it

@@ -58,6 +58,7 @@ r30  44b5ce0     whole chip    flat       +0.542   0.000    +0.046   \-       \-
 r30  44b5ce0     quad_133      sign-off   +0.230   0.000    +0.050   0        0     457,924    ``r30_power_recovery``
 r30  44b5ce0     bie_133       sign-off   +0.625   0.000    +0.035   0        0     430,922    ``r30_power_recovery``
 r30  44b5ce0     chip, 133     flat       +0.230   0.000    +0.033   \-       \-    \-         ``r30_power_recovery``
+r31  7027632     all four      release    as r30   as r30   as r30   0        0     as r30     ``r31_release``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
@@ -67,8 +68,8 @@ their DRC column is that of the router's checker on the layout they read.
 r14 and r15 ran the committed sources of 0777e2a with the flow changes that
 1c697e3 then committed.
 
-``runs/release_1.0_layouts.txt`` and ``runs/release_1.1_grade_layouts.txt``
-hold the digests of the released GDS (``scripts/layout_digest.py``, dates
+``runs/release_1.0_layouts.txt``, ``runs/release_1.1_grade_layouts.txt`` and
+``runs/release_1.2_layouts.txt`` hold the digests of the released GDS (``scripts/layout_digest.py``, dates
 left out) of the 125 MHz part and of the grade.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off

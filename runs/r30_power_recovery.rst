@@ -168,7 +168,9 @@ logic that release 1.2 added or now leans on:
   locked bench's write order was not traced to confirm that it never
   leaves them there in ``u_quad_se``.
 
-No better test for either was written before the release run. The other
+No better test for either was written before the release run (r31).
+Commit 026e5d2, after it, adds checks to the partition's hold bench that
+fail on both changes, applied to one bank each (``make hold-fault``). The other
 survivors (91, 98, 108) are reset and load mutants of the kind argued
 equivalent in release 1.1.
 
