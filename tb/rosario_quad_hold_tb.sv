@@ -218,8 +218,9 @@ module rosario_quad_hold_tb;
     .address (A_ADDR)
   );
 
-  bind bie_clock_gate rosario_quad_capture_probe u_capture_probe (
-    .gated_clock (gated_clk)
+  // Bind to the kit's gate cell, not to its wrapper, because sign-off's mutant runs flatten the wrapper away
+  bind sg13g2_slgcp_1 rosario_quad_capture_probe u_capture_probe (
+    .gated_clock (GCLK)
   );
 
   // Results
