@@ -69,7 +69,19 @@ and the hand-off (27 files) passed in both parts.
 Not run or not checked
 ----------------------
 
-- ``.ci/run`` was not run at this commit.
+- ``.ci/run`` was not run at this commit. After the release, from clean
+  clones with an environment cleared but for ``PATH``, ``PDK_ROOT``,
+  ``FLOW_HOME`` and ``PYTHON_EXE`` and a home that does not exist, it
+  failed at af17508 and passed at 33d015d. At af17508 the hold bench's new
+  capture probe (026e5d2) was bound to the ``bie_clock_gate`` wrapper,
+  which sign-off's mutant runs flatten away, so with no mutant on the bench
+  failed there::
+
+      error run: with no mutant on, run seed=1 of rosario_quad_hold_tb does not pass on the RTL as Yosys reads it: BENCH FAIL at 3288.0 ns: cycle 411: bank 0 capture gate stayed shut after  a read of the bank
+
+  Commit 33d015d binds the probe to the ``sg13g2_slgcp_1`` cell instead,
+  and ``.ci/run`` then ended with exit 0 in 1,549 s: ``ci: 3 lanes and 27
+  layout steps passed``.
 - The two mutants that survive at the top in the new logic (96 and 112,
   run r30) had no better test at this commit. Commit 026e5d2, after the
   release, adds checks to the partition's hold bench that fail on both
