@@ -42,6 +42,18 @@ empty = sorted(layout.cell(index).name for index in masters if layout.cell(index
 if empty:
     raise RuntimeError(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
 
+# Keep the chip's fill out of the banks' own wiring
+# The banks' layout carries no no-fill shapes, and the chip's filler would draw metal wherever a bank's metal leaves
+# room. Each bank of this level gets the kit's no-fill layers on Metal1 to Metal4 over its outline, in this level's top
+# cell; fill above the banks (Metal5 to TopMetal2) stays allowed. A hardened block brings the markers of its own banks.
+no_fill_layers = {"Metal1": (8, 23), "Metal2": (10, 23), "Metal3": (30, 23), "Metal4": (50, 23)}
+no_fill = [layout.layer(number, purpose) for number, purpose in no_fill_layers.values()]
+banks = [inst for inst in top_cell.each_inst() if inst.cell.name == bank]
+for inst in banks:
+    for layer in no_fill:
+        top_cell.shapes(layer).insert(inst.bbox())
+print(f"gds: marked {len(banks)} banks with no-fill on {', '.join(no_fill_layers)}")
+
 # Write the merged GDS
 layout.write(out)
 print(f"gds: wrote {out} with {len(list(top_cell.each_inst()))} instances in {top}")
