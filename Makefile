@@ -368,6 +368,58 @@ handoff: views-quad views-top parasitics scan-list
 	@cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF), listed in SHA256SUMS"
 
+# Representative fill: the fill that the chip will draw over the block, on a scratch copy of the top's GDS
+# The block is handed off unfilled (doc/floorplan.rst, section Fill). The kit's filler draws the metal over the whole die
+# and the Activ and GatPoly in tiles, since one run over the die needs more memory than the machine has.
+FILL := $(BUILD)/fill
+FILL_TILES ?= 3 2
+FILL_PARALLEL ?= 2
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+fill: final-top $(FILL)/fill.stamp
+$(FILL)/fill.stamp: FORCE
+	$(call flow_stage,$@,$(TOP)/final.gds scripts/representative_fill.py,$(FILL)/top_filled.gds,fill,$(FILL)/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/top_filled.gds --activ-tiles $(FILL_TILES) --parallel $(FILL_PARALLEL) --report $(FILL)/coverage.txt)
+	@cat $(FILL)/coverage.txt
+
+# No fill inside a bank on Metal1 to Metal4, and the same check failing on a copy whose bank markers were taken off
+check-bank-fill: fill
+	$(PYTHON_EXE) scripts/check_bank_fill.py $(FILL)/top_filled.gds --expect-banks 18
+
+bank-fill-fault: final-top $(FILL)/fault.stamp
+	@$(PYTHON_EXE) scripts/check_bank_fill.py $(FILL)/fault/top_no_keepouts.gds --expect-banks 18 > $(FILL)/fault/check.log 2>&1; \
+	code=$$?; cat $(FILL)/fault/check.log; \
+	if [ $$code -eq 1 ] && grep -q 'lie inside bank outlines' $(FILL)/fault/check.log; then \
+	  echo "bank-fill-fault: the keep-out check fails on the copy without markers, as it should"; \
+	else \
+	  echo "bank-fill-fault: the keep-out check did not fail on the copy without markers (exit $$code)"; exit 1; \
+	fi
+$(FILL)/fault.stamp: FORCE
+	@mkdir -p $(FILL)/fault
+	$(call flow_stage,$@,$(TOP)/final.gds scripts/representative_fill.py,$(FILL)/fault/top_no_keepouts.gds,bank-fill-fault,$(FILL)/fault/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/fault/top_no_keepouts.gds --no-activ --strip-keepouts)
+
+# Timing with the fill tied to ground in scratch copies of the final databases, by level and flat, against the same
+# timing without it; fails on any negative slack with the fill
+fill-timing: fill parasitics
+	@FILLED=$(FILL)/top_filled.gds SOURCE=$(BUILD) OUT=$(FILL)/timing PNR="$(PNR)" PYTHON=$(PYTHON_EXE) \
+	  bash scripts/fill_timing.sh > $(FILL)/timing.log 2>&1 || { tail -n 20 $(FILL)/timing.log; exit 1; }
+	$(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing --rst $(FILL)/timing_table.rst
+
+# The kit's density deck on the filled copy: a measurement for the chip, whose window rules must pass
+density: fill
+	@rm -rf $(FILL)/density && mkdir -p $(FILL)/density
+	@$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FILL)/top_filled.gds) --topcell=rosario_bie --run_dir=$(abspath $(FILL)/density) \
+	  --density_only --density_thr=4 > $(FILL)/density/run.log 2>&1 || { tail -n 20 $(FILL)/density/run.log; exit 1; }
+	$(PYTHON_EXE) scripts/density_report.py $(FILL)/density/top_filled_rosario_bie_density.lyrdb $(FILL)/coverage.txt \
+	  --rst $(FILL)/density_table.rst
+
+fill-checks: check-bank-fill bank-fill-fault fill-timing density
+
+# The fill's own checks on hand-written inputs, each seen to fail on a bad one
+test-fill-checks:
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/test_fill_checks.sh
+
+.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks test-fill-checks
+
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top
 	mkdir -p doc/images

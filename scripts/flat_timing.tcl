@@ -80,6 +80,17 @@ if {$partitions eq "netlists"} {
   set quad_spef $build_dir/rosario_quad/parasitics/rosario_quad_$corner.spef
   set netlists [linsert $netlists 0 $build_dir/rosario_quad/final.v]
   lappend spefs $quad_spef
+  # Each copy takes the partition's wires, or with QUAD_SPEF_DIR its own, such as those extracted with the fill that
+  # lies over that copy
+  set instance_spefs [dict create]
+  foreach instance {u_quad_sw u_quad_nw u_quad_ne u_quad_se} {
+    set spef $quad_spef
+    if {[info exists ::env(QUAD_SPEF_DIR)]} {
+      set spef $::env(QUAD_SPEF_DIR)/${instance}_$corner.spef
+      lappend spefs $spef
+    }
+    dict set instance_spefs $instance $spef
+  }
   set lefs [list $tech_lef $cell_lef $bank_lef]
 } else {
   lappend libs $quad_views/rosario_quad_$corner.lib
@@ -120,7 +131,7 @@ if {[catch {
   read_spef $top_spef
   if {$partitions eq "netlists"} {
     foreach instance $instances {
-      read_spef -path $instance $quad_spef
+      read_spef -path $instance [dict get $instance_spefs $instance]
     }
   }
 } message]} {
@@ -188,6 +199,7 @@ progress "timed setup and hold"
 # A class can have no path in a mode, such as the resets under case analysis in the scan modes.
 report_endpoint_counts flat
 set empty [report_path_classes $out flat]
+puts "flat: [write_hold_endpoints $out] endpoints under +0.5 ns of hold slack, listed in $out/hold_endpoints.txt"
 progress "reported the path classes, $empty of them with no path in this mode"
 
 # Report the worst paths across the partition pins

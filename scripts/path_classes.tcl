@@ -64,6 +64,20 @@ proc path_classes {} {
   if {[llength $enables]} {
     lappend classes bank_enables [list -to $enables]
   }
+  # Spine crossings: paths into and out of the partitions, through their pins where they are netlists and to or from
+  # them where they are views
+  set partitions [get_cells -quiet -hierarchical -filter "ref_name == rosario_quad"]
+  if {[llength $partitions]} {
+    set partition_pins [get_pins -of_objects $partitions]
+    if {[get_property [lindex $partitions 0] is_hierarchical]} {
+      lappend classes spine_crossings [list -through $partition_pins]
+    } else {
+      set inputs [get_pins -of_objects $partitions -filter "direction == input"]
+      set outputs [get_pins -of_objects $partitions -filter "direction == output"]
+      lappend classes spine_to_partitions [list -to $inputs]
+      lappend classes spine_from_partitions [list -through $outputs]
+    }
+  }
   lappend classes input_ports [list -from [all_inputs -no_clocks]]
   lappend classes output_ports [list -to [all_outputs]]
   foreach foreign {apb_clk tap_tck} {
@@ -140,4 +154,18 @@ proc endpoints_below {selection} {
 proc report_endpoint_counts {prefix} {
   lassign [endpoints_below {}] below_zero below_margin
   puts [format "%s: all endpoints: %d below 0, %d below +0.1 ns of setup slack" $prefix $below_zero $below_margin]
+}
+
+# Write every endpoint whose hold slack is under the given bound, with that slack, to hold_endpoints.txt in the folder
+# The fill's timing compares these lists endpoint by endpoint (scripts/fill_table.py).
+proc write_hold_endpoints {folder {bound 0.5}} {
+  set channel [open $folder/hold_endpoints.txt w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $bound -group_path_count 10000000 -endpoint_path_count 1 \
+      -sort_by_slack] {
+    puts $channel [format "%s %s" [get_full_name [$path pin]] [sta::format_time [$path slack] 4]]
+    incr count
+  }
+  close $channel
+  return $count
 }
