@@ -269,7 +269,12 @@ proc repair_routed {out} {
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup
   }
-  repair_hold $out $hold_margin $eco_bank_hold_margin
+  set eco_hold_margin [expr {$hold_margin + [dict get $::eco_fill_hold_loss [file tail $out]]}]
+  figure eco_hold_target_ns [format %.3f $eco_hold_margin]
+  repair_hold $out $eco_hold_margin $eco_bank_hold_margin
+  # Hold cells put in after the load repair can take a driver back over its margin: with the fill's raised target, a
+  # partition driver read 98% of its load limit over three rounds until the load repair ran again here.
+  repair_design {*}$::design_repair_margins
   detailed_placement
   check_placement -verbose
   set touched [touched_nets $snapshot]

@@ -186,6 +186,17 @@ set hold_buffer_limit 2.0
 # Timing repair on the routed wires
 # The flow's extraction is sign-off's, and the banks' data pins, where sign-off found hold misses, keep a small margin.
 set eco_bank_hold_margin 0.02
+# The ECO's hold target elsewhere is the margin above, raised by the largest loss of hold slack that the representative
+# fill caused at any endpoint whose hold slack without the fill is under 0.2 ns, by level and flat (run r32, release
+# 1.2's layouts, fill tied to ground): 125 MHz partition 0.011 ns, top 0.009 ns; grade partition 0.008 ns, top 0.007 ns.
+# The band holds every endpoint that the repair pads. Endpoints further from 0 lose more, since their paths are longer
+# (up to 0.061 ns at an output port with 0.312 ns), and a target raised by that loss made the 125 MHz top's hold cells
+# 2.44% of its cell area, over the 2% limit (doc/floorplan.rst, section Fill).
+if {$grade eq "133"} {
+  set eco_fill_hold_loss [dict create rosario_quad 0.008 rosario_bie 0.007]
+} else {
+  set eco_fill_hold_loss [dict create rosario_quad 0.011 rosario_bie 0.009]
+}
 # The grade's ECO also gives the driver of a net still inside the slew margin the next stronger buffer (flow/common/routing.tcl)
 set eco_upsize_slew_drivers [expr {$grade eq "133"}]
 
