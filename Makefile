@@ -352,7 +352,7 @@ power-groups:
 # Hand-off views for chip integration, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 
-handoff: views-quad views-top parasitics scan-list
+handoff: views-quad views-top parasitics scan-list fill-timing
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
 	  $(HANDOFF)/scan
 	@for level in rosario_quad rosario_bie; do \
@@ -364,6 +364,15 @@ handoff: views-quad views-top parasitics scan-list
 	  for mode in func shift capture bist; do cp $(BUILD)/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; done; \
 	done
 	@cp $(TOP)/views/rosario_bie_scan_chains.txt $(HANDOFF)/scan/
+	@mkdir -p $(HANDOFF)/spef_representative_fill; \
+	for corner in slow typ fast; do \
+	  cp $(FILL)/timing/top/rosario_bie/parasitics/rosario_bie_$$corner.spef \
+	    $(HANDOFF)/spef_representative_fill/rosario_bie_$${corner}_representative_fill.spef || exit 1; \
+	  for copy in u_quad_sw u_quad_nw u_quad_ne u_quad_se; do \
+	    cp $(FILL)/timing/spef/$${copy}_$$corner.spef \
+	      $(HANDOFF)/spef_representative_fill/rosario_quad_$${copy}_$${corner}_representative_fill.spef || exit 1; \
+	  done; \
+	done
 	@cd $(HANDOFF) && sums=$$(find . -type f ! -name SHA256SUMS | sort | xargs sha256sum) && echo "$$sums" > SHA256SUMS
 	@cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF), listed in SHA256SUMS"
@@ -399,10 +408,10 @@ $(FILL)/fault.stamp: FORCE
 
 # Timing with the fill tied to ground in scratch copies of the final databases, by level and flat, against the same
 # timing without it; fails on any negative slack with the fill
-fill-timing: fill parasitics
-	@FILLED=$(FILL)/top_filled.gds SOURCE=$(BUILD) OUT=$(FILL)/timing PNR="$(PNR)" PYTHON=$(PYTHON_EXE) \
-	  bash scripts/fill_timing.sh > $(FILL)/timing.log 2>&1 || { tail -n 20 $(FILL)/timing.log; exit 1; }
-	$(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing --rst $(FILL)/timing_table.rst
+fill-timing: fill parasitics $(FILL)/timing.stamp
+$(FILL)/timing.stamp: FORCE
+	$(call flow_stage,$@,$(FILL)/top_filled.gds $(QUAD)/final.odb $(TOP)/final.odb $(QUAD)/parasitics/rosario_quad_slow.spef $(TOP)/parasitics/rosario_bie_slow.spef $(wildcard scripts/fill_*) scripts/level_timing.tcl scripts/flat_timing.tcl scripts/path_classes.tcl $(FLOW_COMMON) constraints/rosario_quad.sdc constraints/rosario_bie.sdc,$(FILL)/timing_table.rst,fill-timing,$(FILL)/timing.log,FILLED=$(FILL)/top_filled.gds SOURCE=$(BUILD) OUT=$(FILL)/timing PNR="$(PNR)" PYTHON=$(PYTHON_EXE) bash scripts/fill_timing.sh && $(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing --rst $(FILL)/timing_table.rst)
+	@$(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing
 
 # The kit's density deck on the filled copy: a measurement for the chip, whose window rules must pass
 density: fill
@@ -432,7 +441,8 @@ pictures: final-quad final-top
 CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
-            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power hold-bench hold-fault flat-timing handoff
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault flat-timing \
+            check-bank-fill handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -462,14 +472,21 @@ ci-layout:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
                   bist-gates-faults xreset-rtl hold-bench hold-fault \
-                  xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures handoff
+                  xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures test-fill-checks \
+                  handoff
 
 signoff: final-quad final-top views-top
-	@failed=""; \
+	@failed=""; mkdir -p $(FILL); \
+	echo "signoff: fill-checks beside the levels, log in $(FILL)/checks.log"; \
+	( $(MAKE) --no-print-directory fill-checks FILL_PARALLEL=1 > $(FILL)/checks.log 2>&1; echo $$? > $(FILL)/checks.rc ) & \
+	fill_lane=$$!; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run $(call level_config,$${level}) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(if $(GRADE),--out $(call level_out,$${level})) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
+	wait $$fill_lane; \
+	grep -e '^fill_table' -e '^density_report' -e '^check_bank_fill' -e '^bank-fill-fault' -e 'largest hold loss' $(FILL)/checks.log; \
+	test "$$(cat $(FILL)/checks.rc)" = 0 || { failed="$$failed fill-checks"; tail -n 20 $(FILL)/checks.log; }; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
