@@ -221,7 +221,7 @@ def main():
         with open(args.rst, "w") as output:
             output.write(rule + "\n")
             output.write(" ".join(h.ljust(w) for h, w in zip(("Level", "Class", "Setup bare", "Setup fill",
-                                                              "Hold bare", "Hold fill", "Added C, slow"), widths))
+                                                              "Hold bare", "Hold fill", "Added C, slow"), widths)).rstrip()
                          + "\n")
             output.write(rule + "\n")
             for row in rst:
