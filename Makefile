@@ -414,10 +414,12 @@ $(FILL)/timing.stamp: FORCE
 	@$(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing
 
 # The kit's density deck on the filled copy: a measurement for the chip, whose window rules must pass
+# The deck's runner exits 1 on any marker, global rules too, so the run is judged by its end line and the report.
 density: fill
 	@rm -rf $(FILL)/density && mkdir -p $(FILL)/density
 	@$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FILL)/top_filled.gds) --topcell=rosario_bie --run_dir=$(abspath $(FILL)/density) \
-	  --density_only --density_thr=4 > $(FILL)/density/run.log 2>&1 || { tail -n 20 $(FILL)/density/run.log; exit 1; }
+	  --density_only --density_thr=4 > $(FILL)/density/run.log 2>&1; \
+	grep -q 'Completed running Density checks' $(FILL)/density/run.log || { tail -n 20 $(FILL)/density/run.log; exit 1; }
 	$(PYTHON_EXE) scripts/density_report.py $(FILL)/density/top_filled_rosario_bie_density.lyrdb $(FILL)/coverage.txt \
 	  --rst $(FILL)/density_table.rst
 

@@ -1,6 +1,6 @@
 """The kit's density deck on the filled copy of the top, as a measurement for the chip.
 
-    python3 scripts/density_report.py DENSITY.lyrdb COVERAGE.txt [--rst TABLE.rst]
+    python3 scripts/density_report.py DENSITY.lyrdb COVERAGE.txt [--rst TABLE.rst] [--pending FILE]
 
 DENSITY.lyrdb is the report of the kit's density deck run on the filled copy (the kit's run_drc.py --density_only),
 COVERAGE.txt the coverage report of scripts/representative_fill.py on the same copy. Prints each global rule with its
@@ -8,9 +8,12 @@ limit, the die's figure (drawn and fill, from the coverage report, and the deck'
 for a global minimum that is missed, the shortfall in um2 for the chip to make up. Window rules (800 um windows
 stepped by 400 um) and every other rule of the deck must have no marker. Exits 1 when a window rule fails, when the
 deck's report or the coverage report can't be read, or when the deck's figure and the coverage differ by over 0.5%.
+A window rule whose key, density:rosario_bie:RULE, matches a row of the pending list (signoff/pending by default)
+is printed as pending and does not fail the check.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -68,7 +71,17 @@ def main():
     parser.add_argument("lyrdb")
     parser.add_argument("coverage")
     parser.add_argument("--rst")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    pending = []
+    try:
+        with open(args.pending) as text:
+            for line in text:
+                match = re.match(r"^\s*([^#\s]\S*)", line)
+                if match:
+                    pending.append(match.group(1))
+    except OSError:
+        fail(f"can't read the pending list {args.pending}")
     die, figures = read_coverage(args.coverage)
     markers = read_markers(args.lyrdb)
     rows = []
@@ -88,10 +101,16 @@ def main():
         rows.append((rule, layer, f"{side} {limit:.0f}%", f"{drawn:.2f}%", f"{fill:.2f}%", f"{figure:.2f}%",
                      "met" if met else "missed", f"{shortfall:,.0f}" if shortfall else "-"))
     window_failures = []
+    excused = []
     for rule in WINDOW:
         count = len(markers.get(rule, []))
-        rows.append((rule, "800 um windows", "", "", "", "", "passed" if count == 0 else f"{count} windows fail", "-"))
-        if count:
+        key = f"density:rosario_bie:{rule}"
+        waived = count and any(fnmatch.fnmatchcase(key, pattern) for pattern in pending)
+        verdict = "passed" if count == 0 else f"{count} windows fail" + (", pending" if waived else "")
+        rows.append((rule, "800 um windows", "", "", "", "", verdict, "-"))
+        if count and waived:
+            excused.append(f"{rule}: {count} windows")
+        elif count:
             window_failures.append(f"{rule}: {count} windows")
     others = sorted(set(markers) - set(WINDOW) - {rule for rule, *_ in GLOBAL})
     for rule in others:
@@ -117,7 +136,10 @@ def main():
         fail("the deck's verdicts and the coverage disagree")
     if window_failures:
         fail("window rules fail: " + "; ".join(window_failures))
-    print("density_report: every window rule passes; global figures above are a measurement for the chip")
+    if excused:
+        print("density_report: open, window rules pending: " + "; ".join(excused))
+    else:
+        print("density_report: every window rule passes; global figures above are a measurement for the chip")
 
 
 if __name__ == "__main__":

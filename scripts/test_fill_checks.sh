@@ -25,14 +25,18 @@ expect "timing table, an endpoint's hold loss" 0 "endpoint under +0.2 ns 0.012 n
   python3 scripts/fill_table.py $work/loss
 
 # Density on the filled copy
-expect "density, window rules pass" 0 "every window rule passes" \
-  python3 scripts/density_report.py $cases/density_pass.lyrdb $cases/coverage.txt
+density="python3 scripts/density_report.py --pending /dev/null"
+expect "density, window rules pass" 0 "every window rule passes" $density $cases/density_pass.lyrdb $cases/coverage.txt
 expect "density, a window fails" 1 "window rules fail: M2Fil.h: 1 windows" \
-  python3 scripts/density_report.py $cases/density_window.lyrdb $cases/coverage.txt
+  $density $cases/density_window.lyrdb $cases/coverage.txt
+echo "density:rosario_bie:M2Fil.h  a reason" > $work/pending
+expect "density, a failing window rule on the pending list" 0 "window rules pending: M2Fil.h: 1 windows" \
+  python3 scripts/density_report.py --pending $work/pending $cases/density_window.lyrdb $cases/coverage.txt
+expect "density, no pending list" 1 "can't read the pending list" \
+  python3 scripts/density_report.py --pending $work/absent $cases/density_window.lyrdb $cases/coverage.txt
 sed 's/Metal1     drawn  28.00%/Metal1     drawn  36.00%/' $cases/coverage.txt > $work/coverage_high.txt
-expect "density, the deck and the coverage disagree" 1 "disagree" \
-  python3 scripts/density_report.py $cases/density_pass.lyrdb $work/coverage_high.txt
-expect "density, no report" 1 "can't read" python3 scripts/density_report.py $work/absent.lyrdb $cases/coverage.txt
+expect "density, the deck and the coverage disagree" 1 "disagree" $density $cases/density_pass.lyrdb $work/coverage_high.txt
+expect "density, no report" 1 "can't read" $density $work/absent.lyrdb $cases/coverage.txt
 
 # Capacitance by net class: the two SPEFs must hold the same nets
 expect "capacitance, the same nets" 0 "clock" python3 scripts/fill_cap_delta.py rosario_quad $cases/bare.spef $cases/bare.spef
