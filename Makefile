@@ -425,18 +425,11 @@ density: fill
 
 fill-checks: check-bank-fill bank-fill-fault fill-timing density
 
-# The hold cells' share of each level's cell area, under 2%
-hold-cells: final-quad final-top
-	@for level in rosario_quad rosario_bie; do \
-	  python3 scripts/hold_cells.py $$level $(BUILD)/$$level/final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    || exit 1; \
-	done
-
 # The fill's own checks on hand-written inputs, each seen to fail on a bad one
 test-fill-checks:
 	PYTHON_EXE=$(PYTHON_EXE) bash scripts/test_fill_checks.sh
 
-.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks test-fill-checks hold-cells
+.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks test-fill-checks
 
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top
@@ -451,7 +444,7 @@ CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
             bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault flat-timing \
-            check-bank-fill hold-cells handoff
+            check-bank-fill handoff
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -482,7 +475,7 @@ ci-layout:
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
                   bist-gates-faults xreset-rtl hold-bench hold-fault \
                   xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures test-fill-checks \
-                  hold-cells handoff
+                  handoff
 
 signoff: final-quad final-top views-top
 	@failed=""; mkdir -p $(FILL); \

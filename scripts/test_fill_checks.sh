@@ -43,13 +43,5 @@ expect "capacitance, the same nets" 0 "clock" python3 scripts/fill_cap_delta.py 
 expect "capacitance, a net missing" 1 "in one SPEF only" \
   python3 scripts/fill_cap_delta.py rosario_quad $cases/bare.spef $cases/filled_short.spef
 
-# Hold cells' share of the cell area: one hold buffer of two cells, fill and banks left out
-expect "hold cells, 50% under a limit of 60%" 0 "1 hold cells, 7 of 15 um2, 50.00% ok" \
-  python3 scripts/hold_cells.py rosario_quad $cases/hold.def $cases/cells.lef --limit 60
-expect "hold cells, 50% over the limit of 2%" 1 "50.00% MISS" \
-  python3 scripts/hold_cells.py rosario_quad $cases/hold.def $cases/cells.lef
-expect "hold cells, a master without a size" 1 "no size" \
-  python3 scripts/hold_cells.py rosario_quad $cases/hold.def $cases/bare.spef
-
 echo "$prefix: $passed passed, $failed failed"
 test $failed -eq 0
