@@ -243,6 +243,59 @@ layouts the class keeps +1.353 ns (125 MHz) and +1.690 ns (133 MHz) at the
 slow corner. The clock gate costs the reads nothing, because the tree is
 built through it. The partition's bank reads keep +0.542 ns and +0.401 ns.
 
+Tape-out fill review
+--------------------
+
+Release 1.3 makes the hand-off ready for the chip's fill. Its plan was read
+against the kit's filler, density rules and the sign-off command's reading
+of the GDS. The figures below are those of the layouts of the record run
+r33 (commit 2374870) unless a row names run r32, which measured release
+1.2's layouts.
+
+==== ======== ====================================== ======================================= ===================================
+Id   Severity Failing case                           Fix                                     Covered by
+==== ======== ====================================== ======================================= ===================================
+F1   serious  The kit's filler fills only the holes  The block is handed off unfilled; a     ``make fill`` (coverage by layer),
+              of a seal ring, which neither level    scratch copy with a seal-layer ring     ``make check-bank-fill`` (18 banks,
+              has; the router's fill draws no Activ  gets the kit's own fill on all layers;  no fill inside on Metal1 to Metal4)
+              or GatPoly; with a ring the filler     each bank is marked with the kit's      and ``make bank-fill-fault`` (6,536
+              draws metal inside the banks           no-fill layers on Metal1 to Metal4      shapes inside without the markers,
+                                                                                             run r32); sign-off's drc, with the
+                                                                                             extra rules, and lvs pass on the
+                                                                                             marked GDS at all four levels (run
+                                                                                             r33)
+F2   serious  No level can pass the density rules,   Density is measured on the filled copy  ``make density`` on the filled copy
+              so a density check in the              of the top with the kit's deck; global  of both parts (run r33): global
+              configuration would fail every run     figures and shortfalls go to the        Activ 35.05% and 35.35%, Metal1 to
+                                                     integration notes; the configurations   Metal5 24.8 to 30.7% against 35%.
+                                                     keep density off                        Four window rules fail with the
+                                                                                             kit's filler (pending, see below)
+F3   serious  Sign-off's extraction can't see fill   Scratch databases carry the fill tied   ``make fill-timing``: every setup and
+              in the GDS, and the ECO repairs hold   to ground (the extractor leaves         hold slack non-negative with the
+              to about +0.02 ns before any fill      floating fill's coupling out, run       fill in both parts, all four modes,
+                                                     r32); the ECO's hold target is raised   both corners, by level and flat (run
+                                                     by the largest hold loss under 0.2 ns   r33); hold cells 0.68/0.81% and
+                                                     (0.011/0.009 ns at 125 MHz,             0.80/1.67% of the cell area
+                                                     0.008/0.007 ns in the grade)            (``make check-routed``)
+F4   serious  Fill drawn by a partition would reach  No fill is drawn inside the block; the  The representative fill is drawn
+              its outline, closer to the top's       chip's flat fill sees every shape of    flat over the whole top by the
+              wires than the fill spacing, and the   both levels                             kit's filler (``make fill``), whose
+              top's DRC would not see it                                                     rules keep it from every shape of
+                                                                                             both levels
+F5   serious  A partition GDS filled after the top's The hand-off views stay those of the    ``make handoff``: ``SHA256SUMS``
+              merge, or views written after the      unfilled layouts that sign-off judged;  lists the views under their usual
+              top's build, would pass the top's      the SPEF with the representative fill   names and the fill's SPEF under
+              sign-off unseen                        is a separate, named view               ``spef_representative_fill/``
+==== ======== ====================================== ======================================= ===================================
+
+F2's window rules are open. With the kit's filler at its batch settings
+(1.5 µm from Metal1 and Metal2, 2.0 µm from Metal3 to Metal5), 27, 24, 18
+and 28 of the top's 800 µm windows stay under 25% on Metal2 to Metal5 in
+the 125 MHz part, and 29, 22, 16 and 29 in the grade (run r33). The rows
+``density:rosario_bie:M2Fil.h`` to ``M5Fil.h`` in ``signoff/pending`` hold
+them; the attempts are given in the integration notes, section Fill and
+density.
+
 Known weaknesses
 ----------------
 

@@ -588,3 +588,197 @@ driver of a net still inside the slew margin the next stronger buffer: an
 earlier grade layout kept a 1.45 mm spine net at 80.4% of its slew limit
 through three rounds of slew repair. In run r26's layouts it upsized one
 driver, in the partition.
+
+Fill
+----
+
+Who fills
+~~~~~~~~~
+
+The block is handed off unfilled, and the chip draws the fill, flat over
+every block at once, with the kit's filler, which fills the holes of the
+chip's seal ring. Fill drawn inside the block would not serve, for three
+reasons:
+
+* the sign-off command's extraction reads the database and not the GDS, so
+  fill drawn in the GDS would change neither the sign-off timing nor its
+  power;
+* a partition's own fill would reach its outline (the router's fill rules
+  keep 0 µm to it), closer to the top's wires than the fill spacing of
+  0.42 µm on Metal1 to Metal5 and 3.0 µm on TopMetal1, and the top has no
+  routing halo around the partitions; at the top the command's DRC reads
+  only the partition's drawing layers near the top's shapes, so such a
+  violation would pass at both levels;
+* the kit's filler draws metal inside a bank wherever the bank's own metal
+  leaves room, since the bank's layout carries no keep-out.
+
+The block's rows hold filler cells only (``sg13g2_fill_1`` to ``_8``), and
+sign-off stays on the unfilled database and GDS.
+
+Bank keep-outs
+~~~~~~~~~~~~~~
+
+Each level marks its own banks in its top cell with the kit's no-fill
+layers on Metal1 to Metal4 (``Metal1.nofill`` to ``Metal4.nofill``,
+datatype 23), over each bank's outline, when the GDS is merged
+(``flow/common/merge_gds.py``): four in each partition and two at the top.
+Fill above the banks, on Metal5 to TopMetal2, stays allowed, since the
+banks' own metal ends at Metal4. No other net class has a keep-out: the
+timing with fill below measured no cost that calls for one.
+``make check-bank-fill`` finds the 18 banks in the filled copy and fails on
+any fill shape inside a bank outline on Metal1 to Metal4;
+``make bank-fill-fault`` fills a copy whose markers were taken off and
+requires the same check to fail on it (6,536 shapes inside the banks on
+release 1.2's layout, run r32).
+
+Representative fill
+~~~~~~~~~~~~~~~~~~~
+
+``make fill`` draws the fill that the chip will draw on a scratch copy of
+the top's final GDS, partitions in place (``scripts/representative_fill.py``):
+a ring on the seal layer (``EdgeSeal``, 20 µm wide) around the die, the
+die's outline on ``prBoundary`` for the density deck, and the kit's filler
+script run from the installed kit with the kit's technology, copying none of
+its files. Metal1 to TopMetal2 are filled over the whole die in one run.
+The filler's Activ and GatPoly step works on the die flat and stopped at
+39.6 GB, when the machine ran out of memory, so Activ and GatPoly are filled
+in 3 x 2 tiles: each tile is a copy clipped to the tile and a 10 µm margin,
+with its own ring on the tile's edge, and the tiles' Activ and GatPoly fill
+is put into the filled copy. A fill cell that a tile's edge would cut is
+drawn by neither tile, so along the 8,157 µm of seams a strip up to 5 µm wide
+may lack Activ and GatPoly fill. The copy is never handed off; the fill's
+coverage by layer is in ``build/fill/coverage.txt``.
+
+Extraction of fill
+~~~~~~~~~~~~~~~~~~
+
+``scripts/fill_probe.tcl`` extracted one partition net, bank 0's read data
+bit 0, with the fill over it as floating fill shapes and as special wires of
+VSS (run r32): floating, every coupling entry of the net stayed as in the
+bare extraction and its ground term moved by 0.6 aF; tied to ground, its
+ground capacitance rose from 0.483 to 0.768 fF and its coupling fell. The
+extractor does not model floating fill as conductors, so the timing with
+fill ties the fill to ground, the pessimistic case: about 1.5% more
+capacitance over a partition, against 0.6% with the floating shapes.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+``make fill-timing`` (``scripts/fill_timing.sh``) takes the fill boxes of
+the filled copy on Metal1 to TopMetal2 (``scripts/fill_shapes.py``), puts
+them into scratch copies of the final databases as special wires of VSS
+(``scripts/fill_database.tcl``), each partition copy with the fill that lies
+over it, extracts each at the three corners, writes the partition's views
+from the copy ``u_quad_sw``, and times each level by itself (the top with
+those views, every partition copy) and the whole chip flat, in all four
+modes at the slow and fast corners, with the same sessions on the unfilled
+databases beside them. ``scripts/fill_table.py`` gives the worst slack by
+path class (clock gates, bank reads, spine crossings, ports, scan, the rest)
+with and without the fill, the capacitance that the fill adds by net class
+(``scripts/fill_cap_delta.py``), and the largest hold loss at any endpoint,
+and fails on any negative slack with the fill. The timing with fill stands
+beside the sign-off, which stays on the unfilled database as the sign-off
+command reads it.
+
+The release's layouts with the fill (run r33, commit 2374870) keep every
+setup and hold slack non-negative, in all four modes at both corners, by
+level and flat. Worst slack over the modes in ns, the partition rows the
+worst of its four copies; the rest takes the worst path where no named
+class holds it; capacitance added at the slow corner over each level (the
+partition copy ``u_quad_sw``). 125 MHz:
+
+============ =============== ========== ========== ========= ========= ==============
+Level        Class           Setup bare Setup fill Hold bare Hold fill Added C, slow
+============ =============== ========== ========== ========= ========= ==============
+rosario_quad clock           +4.588     +4.542     +0.363    +0.365    0.307 pF 2.65%
+rosario_quad bank reads      +0.556     +0.552     +2.161    +2.161    0.018 pF 3.96%
+rosario_quad spine crossings +1.354     +1.346     +0.062    +0.062    0.003 pF 0.26%
+rosario_quad ports           n/a        n/a        n/a       n/a       0.000 pF 0.00%
+rosario_quad scan            +15.190    +15.125    +0.062    +0.062    0.032 pF 2.29%
+rosario_quad the rest        +0.773     +0.754     +0.098    +0.101    3.755 pF 1.48%
+rosario_quad all endpoints   +0.556     +0.552     +0.062    +0.062    4.115 pF 1.54%
+rosario_bie  clock           +0.817     +0.800     +0.463    +0.462    0.393 pF 1.73%
+rosario_bie  bank reads      +0.294     +0.286     +2.177    +2.175    0.001 pF 0.44%
+rosario_bie  spine crossings +0.819     +0.687     +0.180    +0.182    1.396 pF 0.93%
+rosario_bie  ports           +0.817     +0.687     +0.133    +0.133    1.377 pF 4.04%
+rosario_bie  scan            +4.229     +4.215     +0.061    +0.060    0.079 pF 3.72%
+rosario_bie  the rest        +1.151     +1.128     +0.061    +0.060    1.538 pF 0.53%
+rosario_bie  all endpoints   +0.294     +0.286     +0.061    +0.060    4.784 pF 0.95%
+flat         clock           +0.956     +0.937     +0.363    +0.365    both levels
+flat         bank reads      +0.294     +0.286     +2.161    +2.161    both levels
+flat         spine crossings +0.883     +0.851     +0.191    +0.192    both levels
+flat         ports           +0.954     +0.820     +0.126    +0.132    both levels
+flat         scan            +4.229     +4.215     +0.061    +0.060    both levels
+flat         the rest        +0.772     +0.754     +0.061    +0.060    both levels
+flat         all endpoints   +0.294     +0.286     +0.061    +0.060    both levels
+============ =============== ========== ========== ========= ========= ==============
+
+133 MHz grade:
+
+============ =============== ========== ========== ========= ========= ==============
+Level        Class           Setup bare Setup fill Hold bare Hold fill Added C, slow
+============ =============== ========== ========== ========= ========= ==============
+rosario_quad clock           +3.863     +3.829     +0.384    +0.384    0.298 pF 2.62%
+rosario_quad bank reads      +0.401     +0.401     +2.065    +2.064    0.019 pF 3.00%
+rosario_quad spine crossings +0.772     +0.741     +0.087    +0.088    0.046 pF 1.69%
+rosario_quad ports           n/a        n/a        n/a       n/a       0.000 pF 0.00%
+rosario_quad scan            +15.181    +15.156    +0.079    +0.082    0.056 pF 4.34%
+rosario_quad the rest        +0.222     +0.147     +0.079    +0.082    3.933 pF 1.47%
+rosario_quad all endpoints   +0.222     +0.147     +0.079    +0.082    4.352 pF 1.53%
+rosario_bie  clock           +0.313     +0.277     +0.506    +0.506    0.483 pF 1.83%
+rosario_bie  bank reads      +0.537     +0.536     +1.999    +1.994    0.004 pF 1.12%
+rosario_bie  spine crossings +0.866     +0.812     +0.155    +0.156    1.668 pF 1.08%
+rosario_bie  ports           +0.313     +0.277     +0.055    +0.052    1.380 pF 4.47%
+rosario_bie  scan            +4.212     +4.239     +0.055    +0.052    0.054 pF 2.39%
+rosario_bie  the rest        +0.291     +0.731     +0.128    +0.134    1.593 pF 0.53%
+rosario_bie  all endpoints   +0.291     +0.277     +0.055    +0.052    5.182 pF 1.01%
+flat         clock           +0.465     +0.422     +0.384    +0.384    both levels
+flat         bank reads      +0.401     +0.401     +1.999    +1.994    both levels
+flat         spine crossings +0.919     +0.908     +0.153    +0.155    both levels
+flat         ports           +0.465     +0.422     +0.033    +0.028    both levels
+flat         scan            +4.212     +4.239     +0.033    +0.028    both levels
+flat         the rest        +0.222     +0.147     +0.102    +0.105    both levels
+flat         all endpoints   +0.222     +0.147     +0.033    +0.028    both levels
+============ =============== ========== ========== ========= ========= ==============
+
+Setup loses up to 0.132 ns (the 125 MHz top's spine crossings, +0.819 to
++0.687 ns) and 0.075 ns in the grade partition (+0.222 to +0.147 ns). Hold
+at an endpoint under 0.2 ns lost at most 0.011 ns (125 MHz partition) and
+0.018 ns (the grade flat, a scan enable in shift mode at the slow corner,
++0.185 to +0.167 ns); the grade's worst flat hold, from the ``scan_en``
+port to a scan enable pin in shift mode, went from +0.033 to +0.028 ns. The fill adds about 1.5% capacitance in a
+partition and 1% at the top, 2.6% on the partition's clock nets and up to
+4.5% on the top's port nets.
+
+Hold target
+~~~~~~~~~~~
+
+The ECO stage's hold target, just under 0 elsewhere, is raised by the
+largest loss of hold slack that the fill caused at an endpoint whose hold
+slack without it is under 0.2 ns, at each level and flat, in each part
+(``flow/common/settings.tcl``, measured in run r32 on release 1.2's
+layouts): 0.011 ns in the 125 MHz partition, 0.009 ns at its top, 0.008 and
+0.007 ns in the grade. The loss grows with the path: over all endpoints
+under 0.5 ns it reached 0.061 ns, at an output port with 0.312 ns of slack,
+and an ECO target raised by those larger figures took the 125 MHz top's
+hold cells to 2.44% of its cell area, over the 2% limit. The band of 0.2 ns
+holds every endpoint that the repair pads. After the hold repair the ECO
+runs the load repair again, because hold cells had left a partition driver
+at 98% of its load limit through three rounds.
+
+Density
+~~~~~~~
+
+``make density`` runs the kit's density deck on the filled copy of the
+top, which holds the partitions, and ``scripts/density_report.py`` gives
+each global rule's figure and shortfall and fails on a window rule unless
+it is pending. It is a measurement for the chip, not a sign-off check of
+the block: the sign-off configurations keep density off, since no level
+can pass the global rules alone, and the partition is not held to density,
+because TopMetal2 is the top's layer. On the release's layouts (run r33)
+Activ reaches 35.05% (125 MHz) and 35.35% (grade) with the fill, against
+35%, and Metal1 to Metal5 reach 24.8 to 30.7%, against 35%. The 800 µm
+window rules pass on Activ and Metal1 and fail on Metal2 to Metal5 in 16 to
+29 windows each, also without the bank keep-outs and, fewer, with a denser
+fill (run r33). They stay in ``signoff/pending``; the integration notes
+(Fill and density) give the figures and shortfalls for the chip.

@@ -365,18 +365,145 @@ the chip's straps to the taps against the kit's current limits.
 Fill and density
 ----------------
 
-No metal or active fill is drawn in the block. Its rows are filled with
-``sg13g2_fill_1`` to ``_8`` only, and sign-off checks no density rule. The
-chip must draw the fill on every layer, over the block as well, to meet
-the kit's density rules for the whole die.
+The block is handed off unfilled: no metal, Activ or GatPoly fill is drawn
+in it, and its rows hold filler cells only (``sg13g2_fill_1`` to ``_8``).
+You draw the fill over the whole chip at once, flat, with the kit's
+filler, which fills the holes of the chip's seal ring; the Fill section of
+the Rosario-BIE floorplan gives the reasons. The sign-off and the hand-off
+views (GDS, LEF, Liberty, SPEF) are those of the unfilled layouts.
 
-The block's SPEF and Liberty views were extracted without fill, so they
-leave out the fill's capacitance. Fill adds capacitance to the block's wires
-and takes from its margins, of which the thinnest are the partition's
-setup slack of +0.542 ns at the slow corner and its hold slack of
-+0.030 ns at the fast corner (run r30 sign-off). You should extract the
-block again with the chip's fill and time it flat in all four modes before
-tape-out.
+**Keep-outs.** Each of the 18 banks carries the kit's no-fill layers on
+Metal1 to Metal4 (datatype 23 of each) over its outline: four in each
+partition's cell and two in the top's. Keep them, and keep your fill out of
+them; fill above the banks, on Metal5 to TopMetal2, is allowed. The block
+asks for no other keep-out.
+
+**The representative fill.** The project drew the fill that your filler
+will draw on a scratch copy of the top's GDS with a seal-layer ring around
+the die (``make fill``; Activ and GatPoly in 3 x 2 tiles, since the
+filler's Activ step over the whole die needs more than 40 GB), and checked
+that no fill shape lies inside a bank on Metal1 to Metal4. The timing and
+density figures below come from that copy, in run r33 (commit 2374870).
+
+**Density.** The kit's density deck on the filled copy of the top, both
+parts. Figures are drawn plus fill, in % of the die (7,979,688 µm²); a
+shortfall is the area of the layer that the chip must add elsewhere to meet
+a global minimum. 125 MHz part:
+
+======= ============== ======= ====== ====== ====== ======================== ===============
+Rule    Layer          Limit   Drawn  Fill   Figure Verdict                  Shortfall (um2)
+======= ============== ======= ====== ====== ====== ======================== ===============
+AFil.g  Activ          min 35% 31.84% 3.21%  35.05% met                      -
+AFil.g1 Activ          max 55% 31.84% 3.21%  35.05% met                      -
+GFil.g  GatPoly        min 15% 21.10% 1.94%  23.04% met                      -
+M1.j    Metal1         min 35% 28.15% 2.30%  30.45% missed                   363,076
+M2.j    Metal2         min 35% 18.26% 8.41%  26.67% missed                   664,708
+M3.j    Metal3         min 35% 20.90% 6.18%  27.08% missed                   631,991
+M4.j    Metal4         min 35% 22.07% 6.82%  28.89% missed                   487,559
+M5.j    Metal5         min 35% 13.27% 11.49% 24.76% missed                   817,120
+M1.k    Metal1         max 60% 28.15% 2.30%  30.45% met                      -
+M2.k    Metal2         max 60% 18.26% 8.41%  26.67% met                      -
+M3.k    Metal3         max 60% 20.90% 6.18%  27.08% met                      -
+M4.k    Metal4         max 60% 22.07% 6.82%  28.89% met                      -
+M5.k    Metal5         max 60% 13.27% 11.49% 24.76% met                      -
+TM1.c   TopMetal1      min 25% 25.65% 9.45%  35.10% met                      -
+TM1.d   TopMetal1      max 70% 25.65% 9.45%  35.10% met                      -
+TM2.c   TopMetal2      min 25% 25.45% 12.10% 37.55% met                      -
+TM2.d   TopMetal2      max 70% 25.45% 12.10% 37.55% met                      -
+AFil.g2 800 um windows ..      ..     ..     ..     passed                   -
+AFil.g3 800 um windows ..      ..     ..     ..     passed                   -
+M1Fil.h 800 um windows ..      ..     ..     ..     passed                   -
+M2Fil.h 800 um windows ..      ..     ..     ..     27 windows fail, pending -
+M3Fil.h 800 um windows ..      ..     ..     ..     24 windows fail, pending -
+M4Fil.h 800 um windows ..      ..     ..     ..     18 windows fail, pending -
+M5Fil.h 800 um windows ..      ..     ..     ..     28 windows fail, pending -
+M1Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M2Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M3Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M4Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M5Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+======= ============== ======= ====== ====== ====== ======================== ===============
+
+133 MHz grade:
+
+======= ============== ======= ====== ====== ====== ======================== ===============
+Rule    Layer          Limit   Drawn  Fill   Figure Verdict                  Shortfall (um2)
+======= ============== ======= ====== ====== ====== ======================== ===============
+AFil.g  Activ          min 35% 31.59% 3.76%  35.35% met                      -
+AFil.g1 Activ          max 55% 31.59% 3.76%  35.35% met                      -
+GFil.g  GatPoly        min 15% 20.49% 2.28%  22.77% met                      -
+M1.j    Metal1         min 35% 28.35% 2.30%  30.65% missed                   347,116
+M2.j    Metal2         min 35% 18.53% 7.95%  26.48% missed                   679,869
+M3.j    Metal3         min 35% 21.52% 5.63%  27.15% missed                   626,405
+M4.j    Metal4         min 35% 22.40% 6.79%  29.19% missed                   463,620
+M5.j    Metal5         min 35% 12.94% 11.86% 24.80% missed                   813,928
+M1.k    Metal1         max 60% 28.35% 2.30%  30.65% met                      -
+M2.k    Metal2         max 60% 18.53% 7.95%  26.48% met                      -
+M3.k    Metal3         max 60% 21.52% 5.63%  27.15% met                      -
+M4.k    Metal4         max 60% 22.40% 6.79%  29.19% met                      -
+M5.k    Metal5         max 60% 12.94% 11.86% 24.80% met                      -
+TM1.c   TopMetal1      min 25% 25.61% 9.48%  35.09% met                      -
+TM1.d   TopMetal1      max 70% 25.61% 9.48%  35.09% met                      -
+TM2.c   TopMetal2      min 25% 25.45% 12.10% 37.55% met                      -
+TM2.d   TopMetal2      max 70% 25.45% 12.10% 37.55% met                      -
+AFil.g2 800 um windows ..      ..     ..     ..     passed                   -
+AFil.g3 800 um windows ..      ..     ..     ..     passed                   -
+M1Fil.h 800 um windows ..      ..     ..     ..     passed                   -
+M2Fil.h 800 um windows ..      ..     ..     ..     29 windows fail, pending -
+M3Fil.h 800 um windows ..      ..     ..     ..     22 windows fail, pending -
+M4Fil.h 800 um windows ..      ..     ..     ..     16 windows fail, pending -
+M5Fil.h 800 um windows ..      ..     ..     ..     29 windows fail, pending -
+M1Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M2Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M3Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M4Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+M5Fil.k 800 um windows ..      ..     ..     ..     passed                   -
+======= ============== ======= ====== ====== ====== ======================== ===============
+
+Activ, GatPoly and TopMetal1 and TopMetal2 meet their global limits with
+the fill, Activ only just (35.05% and 35.35% against 35%). Metal1 to Metal5
+stay 4.3 to 10.2 points under their 35% global minimum: 2.96 mm² of metal
+in all in the 125 MHz part and 2.93 mm² in the grade, to be made up by the
+chip outside the block. Four window rules fail: on Metal2 to Metal5, 16 to
+29 of the 800 µm windows, stepped by 400 µm, stay under 25% with the fill.
+Three attempts were measured in run r33: the kit's filler, as above; the
+same filler without the bank keep-outs, which left the same windows under
+25%, so the keep-outs are not the cause; and a denser fill of the
+project's own, 2 µm squares on a 2.6 µm pitch, 0.6 µm from each layer's
+metal, which still left 14, 11, 4 and 6 windows under 25% on Metal2 to
+Metal5 (125 MHz). The block's own Metal2 to Metal5 cover 13 to 22% of the
+die. These rules stay open for the block (``signoff/pending``): the chip
+must bring these windows to 25% with fill shapes smaller or closer than
+these, or with metal of its own over the block, and check the result with
+the kit's density deck. This is a measurement for the chip, not a
+sign-off check of the block; the sign-off configurations keep density off,
+and the partition alone is not held to density, since TopMetal2 is the
+top's layer.
+
+**Timing with fill.** The project carried the representative fill into
+scratch copies of both levels' final databases, tied to ground because
+the extractor does not model floating fill, extracted them (each partition
+copy with the fill over it) and timed both levels and the chip flat in all
+four modes at the slow and fast corners (``make fill-timing``). Every
+setup and hold slack stays non-negative. The worst figures with the fill:
+
+=========================== ================== ==================
+Figure (flat, with fill)    125 MHz            133 MHz
+=========================== ================== ==================
+Setup, slow corner          +0.286 ns          +0.147 ns
+Hold, fast corner           +0.060 ns          +0.028 ns
+Largest hold loss at an     0.011 ns           0.018 ns
+endpoint under 0.2 ns
+Capacitance added,          1.54% and 0.95%    1.53% and 1.01%
+partition and top
+=========================== ================== ==================
+
+The ECO's hold target was raised by the hold that the fill takes, so the
+block leaves that margin before the fill. The SPEF of each corner with the
+representative fill is in the hand-off (``spef_representative_fill/``),
+named as such: one for the top and one for each partition copy. Use it to
+see what your fill will cost; extract the chip again with your own fill
+and time it flat in all four modes before tape-out.
 
 Antenna
 -------
@@ -443,7 +570,9 @@ View                        Files
 =========================== ========================================================
 GDS                         ``rosario_bie.gds``, the merged top with the four
                             partitions, the cells and the banks, and
-                            ``rosario_quad.gds``, the partition alone
+                            ``rosario_quad.gds``, the partition alone, unfilled,
+                            each bank marked with the no-fill layers on Metal1
+                            to Metal4
 Abstract (LEF)              ``rosario_bie.lef`` and ``rosario_quad.lef``
 Liberty                     ``rosario_bie_<corner>.lib`` and
                             ``rosario_quad_<corner>.lib`` for the slow
@@ -460,6 +589,11 @@ SDC                         ``rosario_bie_<mode>.sdc`` and
 Scan chains                 ``rosario_bie_scan_chains.txt``, every chain in shift
                             order from its ``scan_in`` to its ``scan_out`` port,
                             through the partitions
+SPEF with the               ``rosario_bie_<corner>_representative_fill.spef`` and
+representative fill         ``rosario_quad_<copy>_<corner>_representative_fill.spef``
+                            for each partition copy (``u_quad_sw`` and the
+                            others), extracted with the representative fill
+                            tied to ground; not a sign-off view
 Checksums                   ``SHA256SUMS``, the sha256 of every other file
 =========================== ========================================================
 
