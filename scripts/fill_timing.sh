@@ -73,19 +73,26 @@ step "partition views from the filled copy u_quad_sw"
 for corner in slow typ fast; do
   run "$OUT/u_quad_sw/views_$corner.log" env BUILD_DIR="$OUT/u_quad_sw" CORNER=$corner $PNR flow/quad/views.tcl || exit 1
 done
+# The corners of one copy run one after another, since each session writes and deletes the copy's nominal SPEF;
+# the copies run side by side, each in its own folder.
+pids=""
 for copy in top $copies; do
   if [ "$copy" = top ]; then level=rosario_bie; else level=rosario_quad; fi
-  for corner in slow typ fast; do
-    run "$OUT/$copy/parasitics_$corner.log" env LEVEL=$level CORNER=$corner BUILD_DIR="$OUT/$copy" $PNR \
-      flow/common/parasitics.tcl &
-  done
-  wait
-  test $failed -eq 0 || exit 1
-  if [ "$copy" != top ]; then
+  (
     for corner in slow typ fast; do
-      ln -sf "$(realpath "$OUT/$copy/rosario_quad/parasitics/rosario_quad_$corner.spef")" "$OUT/spef/${copy}_$corner.spef"
+      env LEVEL=$level CORNER=$corner BUILD_DIR="$OUT/$copy" $PNR flow/common/parasitics.tcl \
+        > "$OUT/$copy/parasitics_$corner.log" 2>&1 \
+        || { tail -n 5 "$OUT/$copy/parasitics_$corner.log"; echo "fill_timing: failed, log in $OUT/$copy/parasitics_$corner.log"; exit 1; }
     done
-  fi
+  ) &
+  pids="$pids $!"
+done
+for pid in $pids; do wait "$pid" || failed=$((failed + 1)); done
+test $failed -eq 0 || exit 1
+for copy in $copies; do
+  for corner in slow typ fast; do
+    ln -sf "$(realpath "$OUT/$copy/rosario_quad/parasitics/rosario_quad_$corner.spef")" "$OUT/spef/${copy}_$corner.spef"
+  done
 done
 step "extracted every copy at the slow, typical and fast corners"
 
