@@ -425,11 +425,16 @@ density: fill
 
 fill-checks: check-bank-fill bank-fill-fault fill-timing density
 
+# What the block and the fill put in each window that the density deck flags: a report for the chip, judging nothing
+density-windows:
+	$(PYTHON_EXE) scripts/density_windows.py $(FILL)/top_filled.gds $(FILL)/density/top_filled_rosario_bie_density.lyrdb \
+	  --rst $(FILL)/density_windows.rst
+
 # The fill's own checks on hand-written inputs, each seen to fail on a bad one
 test-fill-checks:
 	PYTHON_EXE=$(PYTHON_EXE) bash scripts/test_fill_checks.sh
 
-.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks test-fill-checks
+.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks density-windows test-fill-checks
 
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top

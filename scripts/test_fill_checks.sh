@@ -38,6 +38,19 @@ sed 's/Metal1     drawn  28.00%/Metal1     drawn  36.00%/' $cases/coverage.txt >
 expect "density, the deck and the coverage disagree" 1 "disagree" $density $cases/density_pass.lyrdb $work/coverage_high.txt
 expect "density, no report" 1 "can't read" $density $work/absent.lyrdb $cases/coverage.txt
 
+# The trace of the failing windows
+$python $cases/make_window_gds.py $work/window.gds
+$python $cases/make_window_gds.py $work/window_no_bank.gds --no-bank
+sed 's/polygon: (0,0;0,800;800,800;800,0)/polygon: (0,0;zero,800)/' $cases/density_window.lyrdb > $work/window_bad.lyrdb
+expect "window trace, one failing window" 0 "M2Fil.h   (0,0)-(800,800)              10.00%   0.00%  10.00%  25.00%  25.00%" \
+  $python scripts/density_windows.py $work/window.gds $cases/density_window.lyrdb
+expect "window trace, no bank" 1 "no bank cell" $python scripts/density_windows.py $work/window_no_bank.gds $cases/density_window.lyrdb
+expect "window trace, a marker that can't be parsed" 1 "can't parse a marker" \
+  $python scripts/density_windows.py $work/window.gds $work/window_bad.lyrdb
+sed 's/polygon: (0,0;0,800;800,800;800,0)/polygon: (100,0;100,800;900,800;900,0)/' $cases/density_window.lyrdb > $work/window_off.lyrdb
+expect "window trace, a window off the tile grid" 1 "does not lie on the 400 um grid" \
+  $python scripts/density_windows.py $work/window.gds $work/window_off.lyrdb
+
 # Capacitance by net class: the two SPEFs must hold the same nets
 expect "capacitance, the same nets" 0 "clock" python3 scripts/fill_cap_delta.py rosario_quad $cases/bare.spef $cases/bare.spef
 expect "capacitance, a net missing" 1 "in one SPEF only" \
