@@ -6,8 +6,8 @@ FILLED.gds is the filled copy of the top (scripts/representative_fill.py), DENSI
 density deck on it (make density). For each window rule of Metal1 to Metal5 that has markers, takes each marker's
 bounding box as the window and measures in it the layer's drawn metal (the block's own, purpose 0), the fill
 (purpose 22), the share of the window under a bank outline and the share under the banks' no-fill markers of the
-layer. Areas are summed over 400 um tiles from the die's corner, each tile merged on its own in the layout tool's
-tiling processor, so a window must lie on that grid. Prints one line per failing window and a summary by rule,
+layer. Areas are summed over 400 um tiles, each merged on its own in the layout tool's tiling processor, on grids
+anchored at the die's edges, as the deck steps its windows; a window must lie on one of them. Prints one line per failing window and a summary by rule,
 which sets the failing windows against every 800 um window of the die stepped by 400 um. A report, not a check: it
 judges nothing. Exits 1 when a file can't be read, a marker's shape can't be parsed or lies off the grid, or the
 filled GDS holds no bank or no die boundary.
@@ -81,56 +81,79 @@ def bank_outlines(layout, top):
 
 
 class Areas(db.TileOutputReceiver):
-    """Area in each tile, by output name."""
+    """Area in each tile, keyed by the tile's lower left corner in um."""
 
     def __init__(self):
         self.tiles = {}
 
     def put(self, ix, iy, tile, obj, dbu, clip):
-        self.tiles[(ix, iy)] = obj * dbu * dbu
+        self.tiles[(round(tile.left * dbu, 2), round(tile.bottom * dbu, 2))] = obj * dbu * dbu
 
 
-def tile_areas(layout, top, die, banks, threads):
-    """{name: Areas} for each layer's drawn, fill and no-fill shapes and for the bank outlines, in 400 um tiles."""
-    processor = db.TilingProcessor()
-    processor.dbu = layout.dbu
-    processor.threads = threads
-    processor.tile_size(STEP, STEP)
-    processor.tile_origin(die.left, die.bottom)
-    processor.frame = die
-    receivers = {"banks": Areas()}
-    processor.input("banks", banks)
-    processor.output("banks_o", receivers["banks"])
-    processor.queue("_output(banks_o, banks.area(_tile.bbox))")
-    for name, number in METALS.items():
-        for kind, purpose in (("drawn", DRAWING), ("fill", FILL), ("nofill", NOFILL)):
-            key = f"{kind}_{name}"
-            receivers[key] = Areas()
-            index = layout.find_layer(number, purpose)
-            if index is None:
-                index = layout.layer(number, purpose)
-            processor.input(key, layout, top.cell_index(), index)
-            processor.output(key + "_o", receivers[key])
-            # Area keeps merged semantics, so overlapping shapes count once
-            processor.queue(f"_output({key}_o, {key}.area(_tile.bbox))")
-    processor.execute("density windows")
-    return receivers
+class Tiles:
+    """Areas of each layer's drawn, fill and no-fill shapes and of the bank outlines, in 400 um tiles.
 
+    The deck steps its windows from the die's corners, so a window lies on a grid anchored at the left or the right
+    edge and at the bottom or the top edge; each grid that a window needs is measured once."""
 
-def window_share(areas, die, box):
-    """Percent of a window covered, from the 400 um tiles; the window must lie on the tiles' grid."""
-    spans = [(box.left - die.left) / STEP, (box.bottom - die.bottom) / STEP,
-             (box.right - die.left) / STEP, (box.top - die.bottom) / STEP]
-    if any(abs(value - round(value)) > 1e-3 for value in spans):
-        fail(f"window {box} does not lie on the {STEP:.0f} um grid from the die's corner")
-    x0, y0, x1, y1 = (round(value) for value in spans)
-    total = 0.0
-    for ix in range(x0, x1):
-        for iy in range(y0, y1):
-            if (ix, iy) not in areas.tiles:
-                fail(f"window {box} reaches past the die")
-            total += areas.tiles[(ix, iy)]
-    return 100.0 * total / (box.width() * box.height())
+    def __init__(self, layout, top, die, banks, threads):
+        self.layout, self.top, self.die, self.banks, self.threads = layout, top, die, banks, threads
+        self.grids = {}
+
+    def measure(self, origin):
+        x0, y0 = origin
+        nx = int(-(-(self.die.right - x0) // STEP))
+        ny = int(-(-(self.die.top - y0) // STEP))
+        processor = db.TilingProcessor()
+        processor.dbu = self.layout.dbu
+        processor.threads = self.threads
+        processor.tile_size(STEP, STEP)
+        processor.tile_origin(x0, y0)
+        # Whole tiles over the die, so that each tile's corner is its key; outside the die there is nothing to count
+        processor.frame = db.DBox(x0, y0, x0 + nx * STEP, y0 + ny * STEP)
+        receivers = {"banks": Areas()}
+        processor.input("banks", self.banks)
+        processor.output("banks_o", receivers["banks"])
+        processor.queue("_output(banks_o, banks.area(_tile.bbox))")
+        for name, number in METALS.items():
+            for kind, purpose in (("drawn", DRAWING), ("fill", FILL), ("nofill", NOFILL)):
+                key = f"{kind}_{name}"
+                receivers[key] = Areas()
+                index = self.layout.find_layer(number, purpose)
+                if index is None:
+                    index = self.layout.layer(number, purpose)
+                processor.input(key, self.layout, self.top.cell_index(), index)
+                processor.output(key + "_o", receivers[key])
+                # Area keeps merged semantics, so overlapping shapes count once
+                processor.queue(f"_output({key}_o, {key}.area(_tile.bbox))")
+        processor.execute("density windows")
+        return receivers
+
+    def share(self, key, box):
+        """Percent of a window covered by the shapes of key."""
+        die = self.die
+        origin = []
+        for low, high, start, end in ((box.left, box.right, die.left, die.right),
+                                      (box.bottom, box.top, die.bottom, die.top)):
+            if abs((low - start) / STEP - round((low - start) / STEP)) < 1e-3:
+                origin.append(start)
+            elif abs((end - high) / STEP - round((end - high) / STEP)) < 1e-3:
+                origin.append(end - STEP * -(-(end - start) // STEP))
+            else:
+                fail(f"window {box} lies on no {STEP:.0f} um grid from the die's edges")
+        origin = tuple(round(value, 2) for value in origin)
+        if origin not in self.grids:
+            self.grids[origin] = self.measure(origin)
+        areas = self.grids[origin][key].tiles
+        total = 0.0
+        steps_x, steps_y = round(box.width() / STEP), round(box.height() / STEP)
+        for i in range(steps_x):
+            for j in range(steps_y):
+                corner = (round(box.left + i * STEP, 2), round(box.bottom + j * STEP, 2))
+                if corner not in areas:
+                    fail(f"window {box} reaches past the die")
+                total += areas[corner]
+        return 100.0 * total / (box.width() * box.height())
 
 
 def main():
@@ -153,7 +176,7 @@ def main():
     die = db.Region(top.shapes(boundary)).bbox().to_dtype(dbu) if boundary is not None else db.DBox()
     if die.empty():
         fail(f"{args.filled} has no die boundary (189/0) in {top.name}")
-    areas = tile_areas(layout, top, die, bank_outlines(layout, top), args.threads)
+    tiles = Tiles(layout, top, die, bank_outlines(layout, top), args.threads)
     # Every window of the die, as the deck steps them, to set the failing ones against
     grid = []
     y = die.bottom
@@ -167,17 +190,17 @@ def main():
     print(f"{'rule':9s} {'window (um)':27s} {'drawn':>7s} {'fill':>7s} {'sum':>7s} {'banks':>7s} {'no-fill':>8s}")
     for name in METALS:
         rule = f"M{name[-1]}Fil.h"
-        drawn, fill, nofill = (areas[f"{kind}_{name}"] for kind in ("drawn", "fill", "nofill"))
+        drawn, fill, nofill = (f"{kind}_{name}" for kind in ("drawn", "fill", "nofill"))
         rows = []
         for box in windows.get(rule, []):
-            figures = [window_share(drawn, die, box), window_share(fill, die, box)]
-            figures += [figures[0] + figures[1], window_share(areas["banks"], die, box),
-                        window_share(nofill, die, box)]
+            figures = [tiles.share(drawn, box), tiles.share(fill, box)]
+            figures += [figures[0] + figures[1], tiles.share("banks", box),
+                        tiles.share(nofill, box)]
             rows.append(figures)
             place = f"({box.left:.0f},{box.bottom:.0f})-({box.right:.0f},{box.top:.0f})"
             print(f"{rule:9s} {place:27s}" + "".join(f" {value:6.2f}%" for value in figures))
-        everywhere = [[window_share(drawn, die, box), window_share(fill, die, box),
-                       window_share(areas["banks"], die, box)] for box in grid]
+        everywhere = [[tiles.share(drawn, box), tiles.share(fill, box),
+                       tiles.share("banks", box)] for box in grid]
         under = sum(1 for d, f, _ in everywhere if d + f < LIMIT)
         summary.append((rule, len(rows), len(grid), under,
                         statistics.median([r[0] for r in rows]) if rows else None,

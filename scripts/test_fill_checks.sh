@@ -48,7 +48,7 @@ expect "window trace, no bank" 1 "no bank cell" $python scripts/density_windows.
 expect "window trace, a marker that can't be parsed" 1 "can't parse a marker" \
   $python scripts/density_windows.py $work/window.gds $work/window_bad.lyrdb
 sed 's/polygon: (0,0;0,800;800,800;800,0)/polygon: (100,0;100,800;900,800;900,0)/' $cases/density_window.lyrdb > $work/window_off.lyrdb
-expect "window trace, a window off the tile grid" 1 "does not lie on the 400 um grid" \
+expect "window trace, a window off the tile grid" 1 "lies on no 400 um grid" \
   $python scripts/density_windows.py $work/window.gds $work/window_off.lyrdb
 
 # Capacitance by net class: the two SPEFs must hold the same nets
