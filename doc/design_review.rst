@@ -294,7 +294,13 @@ and 28 of the top's 800 µm windows stay under 25% on Metal2 to Metal5 in
 the 125 MHz part, and 29, 22, 16 and 29 in the grade (run r33). The rows
 ``density:rosario_bie:M2Fil.h`` to ``M5Fil.h`` in ``signoff/pending`` hold
 them; the attempts are given in the integration notes, section Fill and
-density.
+density. ``make density-windows`` traced the failing windows on the
+release run r35's filled copies: they lie in the middle of the die, over
+the spine and the partitions' logic, where the block's own metal is lowest
+(median 15.9% on Metal2), and the kit's filler adds about as little there
+as anywhere (median 5.0% on Metal2); every window over the banks at the
+die's west and east edges passes. The release run r35 (commit 34fc79a)
+repeated F1 to F3's checks in both parts with the same figures.
 
 Known weaknesses
 ----------------

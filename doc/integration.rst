@@ -472,7 +472,30 @@ same filler without the bank keep-outs, which left the same windows under
 project's own, 2 µm squares on a 2.6 µm pitch, 0.6 µm from each layer's
 metal, which still left 14, 11, 4 and 6 windows under 25% on Metal2 to
 Metal5 (125 MHz). The block's own Metal2 to Metal5 cover 13 to 22% of the
-die. These rules stay open for the block (``signoff/pending``): the chip
+die.
+
+``make density-windows`` measures, in each window that the deck flags, the
+block's own metal, the fill and the banks (run r35, 125 MHz; the grade
+medians of own metal and fill are within 1.2 points of these). The failing windows lie in the middle of the
+die, over the spine and the logic of the partitions beside it; every
+window along the die's west and east edges, over the banks, passes.
+Medians, in % of an 800 µm window:
+
+======= ======= ============== ============= ============== ============= ===========
+Layer   Failing Own metal      Fill          Banks          Own metal     Fill
+        windows (failing)      (failing)     (failing)      (all windows) (all)
+======= ======= ============== ============= ============== ============= ===========
+Metal2  27      15.9           5.0           22.9           17.3          4.9
+Metal3  24      17.5           3.2           17.5           19.4          2.2
+Metal4  18      17.5           4.1           10.8           21.3          3.8
+Metal5  28      11.4           7.1           23.2           13.3          7.5
+======= ======= ============== ============= ============== ============= ===========
+
+The kit's filler adds about as little in the failing windows as anywhere
+else, 2 to 8% on these layers, since its cells need gaps larger than the
+routing of the logic leaves; the windows that fail are those whose own
+metal is lowest, the windows that pass are carried by the banks' and the
+denser logic's own metal. These rules stay open for the block (``signoff/pending``): the chip
 must bring these windows to 25% with fill shapes smaller or closer than
 these, or with metal of its own over the block, and check the result with
 the kit's density deck. This is a measurement for the chip, not a

@@ -59,17 +59,33 @@ r30  44b5ce0     quad_133      sign-off   +0.230   0.000    +0.050   0        0 
 r30  44b5ce0     bie_133       sign-off   +0.625   0.000    +0.035   0        0     430,922    ``r30_power_recovery``
 r30  44b5ce0     chip, 133     flat       +0.230   0.000    +0.033   \-       \-    \-         ``r30_power_recovery``
 r31  7027632     all four      release    as r30   as r30   as r30   0        0     as r30     ``r31_release``
+r32  7027632     chip, fill    flat       +0.542   0.000    +0.054   \-       \-    \-         ``r32_fill_on_1.2``
+r32  7027632     chip 133,     flat       +0.155   0.000    +0.032   \-       \-    \-         ``r32_fill_on_1.2``
+                 fill
+r33  2374870     rosario_quad  sign-off   +0.556   0.000    +0.060   0        0     446,607    ``r33_record``
+r33  2374870     rosario_bie   sign-off   +0.299   0.000    +0.060   0        0     420,859    ``r33_record``
+r33  2374870     whole chip    flat       +0.294   0.000    +0.061   \-       \-    \-         ``r33_record``
+r33  2374870     chip, fill    flat       +0.286   0.000    +0.060   \-       \-    \-         ``r33_record``
+r33  2374870     quad_133      sign-off   +0.221   0.000    +0.078   0        0     458,468    ``r33_record``
+r33  2374870     bie_133       sign-off   +0.300   0.000    +0.055   0        0     429,113    ``r33_record``
+r33  2374870     chip, 133     flat       +0.222   0.000    +0.033   \-       \-    \-         ``r33_record``
+r33  2374870     chip 133,     flat       +0.147   0.000    +0.028   \-       \-    \-         ``r33_record``
+                 fill
+r34  68a4590     all four      release    as r33   as r33   as r33   0        0     as r33     ``r34_release``
+r35  34fc79a     all four      release    as r33   as r33   as r33   0        0     as r33     ``r35_release``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
 placement are expected. The flat and sign-off rows give setup at the slow
 corner and hold at the fast corner over all four modes, on extracted wires;
 their DRC column is that of the router's checker on the layout they read.
+Rows marked fill are the timing with the representative fill tied to
+ground (``make fill-timing``), on scratch copies of the final databases.
 r14 and r15 ran the committed sources of 0777e2a with the flow changes that
 1c697e3 then committed.
 
-``runs/release_1.0_layouts.txt``, ``runs/release_1.1_grade_layouts.txt`` and
-``runs/release_1.2_layouts.txt`` hold the digests of the released GDS (``scripts/layout_digest.py``, dates
+``runs/release_1.0_layouts.txt``, ``runs/release_1.1_grade_layouts.txt``,
+``runs/release_1.2_layouts.txt`` and ``runs/release_1.3_layouts.txt`` hold the digests of the released GDS (``scripts/layout_digest.py``, dates
 left out) of the 125 MHz part and of the grade.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
