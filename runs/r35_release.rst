@@ -114,3 +114,18 @@ four-state reset on RTL and netlists, the read suppression bench (seeds 1
 to 4) and ``make test-fill-checks`` (12 cases at this commit) passed as
 well. The hand-off holds the views as in release 1.2 and the SPEF of each
 corner with the representative fill under ``spef_representative_fill/``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran from a clean clone of 0742ea7 (34fc79a with the density
+window trace and its first test cases) with an empty environment (``env
+-i`` with only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and
+``HOME`` pointing at no folder) and passed in 5,842 s: ``ci: 3 lanes and
+29 layout steps passed``. The partition's design checks took 2,711 s and
+the top's 3,185 s; the layout lane's representative fill with its bank
+keep-out check took 4,589 s of its 5,842 s. The first 40 minutes ran
+beside the release runs' last steps and the last hour beside a second
+``.ci/run``, so the figure is high. CI now runs the representative fill,
+which ``make handoff`` needs for the fill's SPEF; that fill alone is
+longer than the aim of about 30 minutes.
