@@ -126,6 +126,15 @@ window trace and its first test cases) with an empty environment (``env
 the top's 3,185 s; the layout lane's representative fill with its bank
 keep-out check took 4,589 s of its 5,842 s. The first 40 minutes ran
 beside the release runs' last steps and the last hour beside a second
-``.ci/run``, so the figure is high. CI now runs the representative fill,
-which ``make handoff`` needs for the fill's SPEF; that fill alone is
-longer than the aim of about 30 minutes.
+``.ci/run``, so the figure is high.
+
+The second ``.ci/run`` ran the same way from a clean clone of 81185a0,
+which holds every file that a build or check reads at the end of this
+release's work (the commits after it change only the README and this
+record), at a lower priority beside the first, and passed in 5,098 s:
+``ci: 3 lanes and 29 layout steps passed``, with 16 of 16 cases of ``make
+test-fill-checks`` (the window trace's four included). Its lanes took
+2,393 s (partition), 2,749 s (top) and 5,098 s (layout), 4,025 s of it
+the representative fill and its keep-out check. CI now runs the
+representative fill, which ``make handoff`` needs for the fill's SPEF;
+that fill alone is longer than the aim of about 30 minutes.
