@@ -352,7 +352,7 @@ power-groups:
 # Hand-off views for chip integration, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 
-handoff: views-quad views-top parasitics scan-list fill-timing
+handoff: views-quad views-top parasitics scan-list metal-fill fill-timing
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
 	  $(HANDOFF)/scan
 	@for level in rosario_quad rosario_bie; do \
@@ -364,56 +364,101 @@ handoff: views-quad views-top parasitics scan-list fill-timing
 	  for mode in func shift capture bist; do cp $(BUILD)/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; done; \
 	done
 	@cp $(TOP)/views/rosario_bie_scan_chains.txt $(HANDOFF)/scan/
-	@mkdir -p $(HANDOFF)/spef_representative_fill; \
+	@cp $(METAL_FILL) $(HANDOFF)/gds/rosario_bie_metal_fill.gds
+	@mkdir -p $(HANDOFF)/spef_with_fill; \
 	for corner in slow typ fast; do \
 	  cp $(FILL)/timing/top/rosario_bie/parasitics/rosario_bie_$$corner.spef \
-	    $(HANDOFF)/spef_representative_fill/rosario_bie_$${corner}_representative_fill.spef || exit 1; \
+	    $(HANDOFF)/spef_with_fill/rosario_bie_$${corner}_with_fill.spef || exit 1; \
 	  for copy in u_quad_sw u_quad_nw u_quad_ne u_quad_se; do \
 	    cp $(FILL)/timing/spef/$${copy}_$$corner.spef \
-	      $(HANDOFF)/spef_representative_fill/rosario_quad_$${copy}_$${corner}_representative_fill.spef || exit 1; \
+	      $(HANDOFF)/spef_with_fill/rosario_quad_$${copy}_$${corner}_with_fill.spef || exit 1; \
 	  done; \
 	done
 	@cd $(HANDOFF) && sums=$$(find . -type f ! -name SHA256SUMS | sort | xargs sha256sum) && echo "$$sums" > SHA256SUMS
 	@cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/SHA256SUMS))) files in $(HANDOFF), listed in SHA256SUMS"
 
-# Representative fill: the fill that the chip will draw over the block, on a scratch copy of the top's GDS
-# The block is handed off unfilled (doc/floorplan.rst, section Fill). The kit's filler draws the metal over the whole die
-# and the Activ and GatPoly in tiles, since one run over the die needs more memory than the machine has.
+# Block metal fill, handed off as a GDS of its own, and the representative fill on a scratch copy of the top's GDS
+# The block's signed GDS stays unfilled (doc/floorplan.rst, section Fill). The block draws its own Metal1 to Metal5
+# fill over the whole top; the copy then gets the kit's filler, as the chip runs it, for the other layers, with the
+# Activ and GatPoly fill in tiles, since one run over the die needs more memory than the machine has.
 FILL := $(BUILD)/fill
+METAL_FILL := $(FILL)/rosario_bie_metal_fill.gds
+FILL_WORKERS ?= 4
 FILL_TILES ?= 3 2
 FILL_PARALLEL ?= 2
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-fill: final-top $(FILL)/fill.stamp
+metal-fill: final-top $(FILL)/metal_fill.stamp
+$(FILL)/metal_fill.stamp: FORCE
+	@mkdir -p $(FILL)
+	$(call flow_stage,$@,$(TOP)/final.gds scripts/metal_fill.py,$(METAL_FILL),metal-fill,$(FILL)/metal_fill.log,$(PYTHON_EXE) scripts/metal_fill.py $(TOP)/final.gds $(METAL_FILL) --workers $(FILL_WORKERS) --report $(FILL)/metal_fill.txt)
+	@cat $(FILL)/metal_fill.txt
+
+fill: metal-fill $(FILL)/fill.stamp
 $(FILL)/fill.stamp: FORCE
-	$(call flow_stage,$@,$(TOP)/final.gds scripts/representative_fill.py,$(FILL)/top_filled.gds,fill,$(FILL)/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/top_filled.gds --activ-tiles $(FILL_TILES) --parallel $(FILL_PARALLEL) --report $(FILL)/coverage.txt)
+	$(call flow_stage,$@,$(TOP)/final.gds $(METAL_FILL) scripts/representative_fill.py,$(FILL)/top_filled.gds,fill,$(FILL)/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/top_filled.gds --block-fill $(METAL_FILL) --activ-tiles $(FILL_TILES) --parallel $(FILL_PARALLEL) --report $(FILL)/coverage.txt)
 	@cat $(FILL)/coverage.txt
 
-# No fill inside a bank on Metal1 to Metal4, and the same check failing on a copy whose bank markers were taken off
+# Every 800 um window over the block with its own fill, stepped by 100 um, and the same check failing on a copy of
+# the fill with one window emptied
+WINDOW_FAULT_AT ?= 1300 800
+check-windows: metal-fill
+	$(PYTHON_EXE) scripts/check_windows.py $(TOP)/final.gds --fill $(METAL_FILL) --threads 4 --rst $(FILL)/windows_table.rst
+
+windows-fault: metal-fill
+	@mkdir -p $(FILL)/fault
+	@$(PYTHON_EXE) tests/cases/fill/drop_window_fill.py $(METAL_FILL) $(FILL)/fault/metal_fill_window_emptied.gds $(WINDOW_FAULT_AT) \
+	  > $(FILL)/fault/drop_window.log || { cat $(FILL)/fault/drop_window.log; exit 1; }
+	@$(PYTHON_EXE) scripts/check_windows.py $(TOP)/final.gds --fill $(FILL)/fault/metal_fill_window_emptied.gds --threads 4 \
+	  > $(FILL)/fault/windows.log 2>&1; \
+	code=$$?; grep -v '^  ' $(FILL)/fault/windows.log; \
+	if [ $$code -eq 1 ] && grep -q 'windows fail' $(FILL)/fault/windows.log; then \
+	  echo "windows-fault: the window check fails on the fill with one window emptied, as it should"; \
+	else \
+	  echo "windows-fault: the window check did not fail on the fill with one window emptied (exit $$code)"; exit 1; \
+	fi
+
+# The kit's fill rules: its fill tables on the filled copy, and its whole deck, whose extra rules hold the fill's width,
+# spacing and distance to TRANS, on a copy that keeps only the fill layers and TRANS
+FILL_TABLES := --table=metalnfiller --table=activfiller --table=gatpolyfiller --table=topmetal1filler --table=topmetal2filler
+check-fill-rules: fill
+	@rm -rf $(FILL)/rules && mkdir -p $(FILL)/rules/tables $(FILL)/rules/extra
+	@$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FILL)/top_filled.gds) --topcell=rosario_bie --run_dir=$(abspath $(FILL)/rules/tables) \
+	  $(FILL_TABLES) --density_thr=4 > $(FILL)/rules/tables/run.log 2>&1; \
+	echo "check-fill-rules: fill tables on the filled copy, exit $$?"
+	@$(PYTHON_EXE) scripts/fill_layers.py $(FILL)/top_filled.gds $(FILL)/rules/fill_only.gds
+	@$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FILL)/rules/fill_only.gds) --topcell=rosario_bie --run_dir=$(abspath $(FILL)/rules/extra) \
+	  --no_density --density_thr=4 > $(FILL)/rules/extra/run.log 2>&1; \
+	echo "check-fill-rules: the whole deck on the fill layers, exit $$?"
+	$(PYTHON_EXE) scripts/fill_rules_report.py $(FILL)/rules/tables $(FILL)/rules/extra
+
+# No fill inside a bank on Metal1 to Metal4, on the filled copy, and the same check failing on the block's fill drawn
+# without the banks' no-fill markers
 check-bank-fill: fill
 	$(PYTHON_EXE) scripts/check_bank_fill.py $(FILL)/top_filled.gds --expect-banks 18
 
 bank-fill-fault: final-top $(FILL)/fault.stamp
-	@$(PYTHON_EXE) scripts/check_bank_fill.py $(FILL)/fault/top_no_keepouts.gds --expect-banks 18 > $(FILL)/fault/check.log 2>&1; \
+	@$(PYTHON_EXE) scripts/check_bank_fill.py $(TOP)/final.gds --fill $(FILL)/fault/metal_fill_no_keepouts.gds --expect-banks 18 \
+	  > $(FILL)/fault/check.log 2>&1; \
 	code=$$?; cat $(FILL)/fault/check.log; \
 	if [ $$code -eq 1 ] && grep -q 'lie inside bank outlines' $(FILL)/fault/check.log; then \
-	  echo "bank-fill-fault: the keep-out check fails on the copy without markers, as it should"; \
+	  echo "bank-fill-fault: the keep-out check fails on the fill drawn without markers, as it should"; \
 	else \
-	  echo "bank-fill-fault: the keep-out check did not fail on the copy without markers (exit $$code)"; exit 1; \
+	  echo "bank-fill-fault: the keep-out check did not fail on the fill drawn without markers (exit $$code)"; exit 1; \
 	fi
 $(FILL)/fault.stamp: FORCE
 	@mkdir -p $(FILL)/fault
-	$(call flow_stage,$@,$(TOP)/final.gds scripts/representative_fill.py,$(FILL)/fault/top_no_keepouts.gds,bank-fill-fault,$(FILL)/fault/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/fault/top_no_keepouts.gds --no-activ --strip-keepouts)
+	$(call flow_stage,$@,$(TOP)/final.gds scripts/metal_fill.py,$(FILL)/fault/metal_fill_no_keepouts.gds,bank-fill-fault,$(FILL)/fault/fill.log,$(PYTHON_EXE) scripts/metal_fill.py $(TOP)/final.gds $(FILL)/fault/metal_fill_no_keepouts.gds --workers $(FILL_WORKERS) --strip-keepouts)
 
-# Timing with the fill tied to ground in scratch copies of the final databases, by level and flat, against the same
-# timing without it; fails on any negative slack with the fill
+# Timing with the fill in scratch copies of the final databases, by level and flat, against the same timing without
+# it: setup and hold with the fill tied to ground, and hold with it on the clock nets only; fails on any negative slack
 fill-timing: fill parasitics $(FILL)/timing.stamp
 $(FILL)/timing.stamp: FORCE
-	$(call flow_stage,$@,$(FILL)/top_filled.gds $(QUAD)/final.odb $(TOP)/final.odb $(QUAD)/parasitics/rosario_quad_slow.spef $(TOP)/parasitics/rosario_bie_slow.spef $(wildcard scripts/fill_*) scripts/level_timing.tcl scripts/flat_timing.tcl scripts/path_classes.tcl $(FLOW_COMMON) constraints/rosario_quad.sdc constraints/rosario_bie.sdc,$(FILL)/timing_table.rst,fill-timing,$(FILL)/timing.log,FILLED=$(FILL)/top_filled.gds SOURCE=$(BUILD) OUT=$(FILL)/timing PNR="$(PNR)" PYTHON=$(PYTHON_EXE) bash scripts/fill_timing.sh && $(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing --rst $(FILL)/timing_table.rst)
+	$(call flow_stage,$@,$(FILL)/top_filled.gds $(QUAD)/final.odb $(TOP)/final.odb $(QUAD)/parasitics/rosario_quad_slow.spef $(TOP)/parasitics/rosario_bie_slow.spef $(wildcard scripts/fill_*) scripts/spef_mix.py scripts/level_timing.tcl scripts/flat_timing.tcl scripts/path_classes.tcl $(FLOW_COMMON) constraints/rosario_quad.sdc constraints/rosario_bie.sdc,$(FILL)/timing_table.rst,fill-timing,$(FILL)/timing.log,FILLED=$(FILL)/top_filled.gds SOURCE=$(BUILD) OUT=$(FILL)/timing PNR="$(PNR)" PYTHON=$(PYTHON_EXE) bash scripts/fill_timing.sh && $(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing --rst $(FILL)/timing_table.rst)
 	@$(PYTHON_EXE) scripts/fill_table.py $(FILL)/timing
 
-# The kit's density deck on the filled copy: a measurement for the chip, whose window rules must pass
+# The kit's density deck on the filled copy, whose window rules must pass
 # The deck's runner exits 1 on any marker, global rules too, so the run is judged by its end line and the report.
 density: fill
 	@rm -rf $(FILL)/density && mkdir -p $(FILL)/density
@@ -423,7 +468,7 @@ density: fill
 	$(PYTHON_EXE) scripts/density_report.py $(FILL)/density/top_filled_rosario_bie_density.lyrdb $(FILL)/coverage.txt \
 	  --rst $(FILL)/density_table.rst
 
-fill-checks: check-bank-fill bank-fill-fault fill-timing density
+fill-checks: check-windows windows-fault check-fill-rules check-bank-fill bank-fill-fault fill-timing density
 
 # What the block and the fill put in each window that the density deck flags: a report for the chip, judging nothing
 density-windows:
@@ -434,7 +479,8 @@ density-windows:
 test-fill-checks:
 	PYTHON_EXE=$(PYTHON_EXE) bash scripts/test_fill_checks.sh
 
-.PHONY: fill check-bank-fill bank-fill-fault fill-timing density fill-checks density-windows test-fill-checks
+.PHONY: metal-fill fill check-windows windows-fault check-fill-rules check-bank-fill bank-fill-fault fill-timing density \
+        fill-checks density-windows test-fill-checks
 
 # Pictures of each level's final GDS for the documents, drawn by scripts/layout_picture.py
 pictures: final-quad final-top
@@ -448,8 +494,7 @@ pictures: final-quad final-top
 CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
-            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault flat-timing \
-            check-bank-fill handoff
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault flat-timing
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -492,7 +537,8 @@ signoff: final-quad final-top views-top
 	  $(SIGNOFF) run $(call level_config,$${level}) -j $(SIGNOFF_CORES) -D build=$(BUILD) $(if $(GRADE),--out $(call level_out,$${level})) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	wait $$fill_lane; \
-	grep -e '^fill_table' -e '^density_report' -e '^check_bank_fill' -e '^bank-fill-fault' -e 'largest hold loss' $(FILL)/checks.log; \
+	grep -e '^fill_table' -e '^density_report' -e '^check_bank_fill' -e '^bank-fill-fault' -e '^check_windows: [0-9e]' \
+	  -e '^windows-fault' -e '^fill_rules' -e 'largest setup loss' -e 'largest hold loss' $(FILL)/checks.log; \
 	test "$$(cat $(FILL)/checks.rc)" = 0 || { failed="$$failed fill-checks"; tail -n 20 $(FILL)/checks.log; }; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \

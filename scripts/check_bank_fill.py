@@ -1,17 +1,20 @@
 """Check that no fill lies inside a bank outline on Metal1 to Metal4, in a filled GDS.
 
-    python3 scripts/check_bank_fill.py FILLED.gds [--expect-banks N]
+    python3 scripts/check_bank_fill.py FILLED.gds [--fill FILL.gds] [--expect-banks N]
 
 Finds every placed bank through the whole hierarchy, takes its outline, and counts the fill shapes (purpose 22) on
 Metal1 to Metal4 that overlap one. Prints the banks, the fill shapes by layer and the count inside the banks, and for
 contrast the fill inside the banks on Metal5 to TopMetal2, where fill is allowed. Exits 1 on a fill shape inside a
-bank on Metal1 to Metal4, on a count of banks other than --expect-banks, or on a GDS with no fill.
+bank on Metal1 to Metal4, on a count of banks other than --expect-banks, or on a GDS with no fill. With --fill, the
+top cell of a separate fill GDS (the block's own metal fill) is placed over the top before counting.
 """
 
 import argparse
 import sys
 
 import klayout.db as db
+
+from representative_fill import place_block_fill
 
 BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 KEPT_OUT = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
@@ -28,10 +31,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("filled")
     parser.add_argument("--expect-banks", type=int)
+    parser.add_argument("--fill")
     args = parser.parse_args()
     layout = db.Layout()
     layout.read(args.filled)
     top = layout.top_cell()
+    if args.fill:
+        place_block_fill(layout, top, args.fill)
     # A merged top holds the partition's copy of the bank's cells under names with a suffix, such as BANK$1
     banks = {cell.cell_index() for cell in layout.each_cell() if cell.name.split("$")[0] == BANK}
     if not banks:

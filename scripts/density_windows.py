@@ -156,6 +156,20 @@ class Tiles:
         return 100.0 * total / (box.width() * box.height())
 
 
+def print_table(header, rows, rst=None):
+    """Print rows of text cells in columns, and write them as a simple table to rst if given."""
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    for cells in [header] + rows:
+        print("  ".join(value.ljust(width) for value, width in zip(cells, widths)).rstrip())
+    if rst:
+        bar = " ".join("=" * width for width in widths)
+        with open(rst, "w") as output:
+            output.write(bar + "\n" + " ".join(v.ljust(w) for v, w in zip(header, widths)).rstrip() + "\n" + bar + "\n")
+            for cells in rows:
+                output.write(" ".join(v.ljust(w) for v, w in zip(cells, widths)).rstrip() + "\n")
+            output.write(bar + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("filled")
@@ -216,18 +230,9 @@ def main():
         cells = [row[0], str(row[1]), str(row[2]), str(row[3])]
         cells += ["-" if value is None else f"{value:.1f}%" for value in row[4:]]
         lines.append(cells)
-    widths = [max(len(r[i]) for r in lines + [list(header)]) for i in range(len(header))]
     print()
     print("medians over the failing windows and over all windows of the die")
-    for cells in [list(header)] + lines:
-        print("  ".join(value.ljust(width) for value, width in zip(cells, widths)).rstrip())
-    if args.rst:
-        bar = " ".join("=" * width for width in widths)
-        with open(args.rst, "w") as output:
-            output.write(bar + "\n" + " ".join(v.ljust(w) for v, w in zip(header, widths)).rstrip() + "\n" + bar + "\n")
-            for cells in lines:
-                output.write(" ".join(v.ljust(w) for v, w in zip(cells, widths)).rstrip() + "\n")
-            output.write(bar + "\n")
+    print_table(list(header), lines, args.rst)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,8 @@
 #   levels/      level timing by path class, each level and copy, four modes, slow and fast
 #   flat/        flat timing, four modes, slow and fast
 #   bare/        the same level and flat timing of SOURCE, without the fill
+#   clock_only/  hold with the fill on the clock nets only (scripts/spef_mix.py), each level and flat; the top's level
+#                timing there reads the bare partition views, and the flat timing each copy's own mix
 #   caps/        added capacitance by net class and corner
 # FROM=timing starts at the timing sessions, on the scratch databases and wires of an earlier run into the same OUT.
 # Exits 1 when a step fails. Judging the slacks is left to scripts/fill_table.py.
@@ -105,15 +107,35 @@ for corner in slow fast; do
     || failed=$((failed + 1))
 done
 test $failed -eq 0 || { echo "fill_timing: the capacitance comparison failed"; exit 1; }
+
+# Wires with the fill on the clock nets only, for hold
+step "clock nets with the fill, data nets bare"
+mkdir -p "$OUT/clock_only/spef"
+for copy in top $copies; do
+  if [ "$copy" = top ]; then level=rosario_bie; else level=rosario_quad; fi
+  dir=$OUT/clock_only/$copy/$level
+  mkdir -p "$dir/parasitics"
+  ln -sf "$(realpath "$SOURCE/$level/final.odb")" "$dir/final.odb"
+  ln -sf "$(realpath "$SOURCE/$level/final.v")" "$dir/final.v"
+  for corner in slow typ fast; do
+    run "$dir/spef_mix_$corner.log" "$PYTHON" scripts/spef_mix.py $level \
+      "$SOURCE/$level/parasitics/${level}_$corner.spef" "$OUT/$copy/$level/parasitics/${level}_$corner.spef" \
+      "$dir/parasitics/${level}_$corner.spef" || exit 1
+    test "$copy" = top || ln -sf "$dir/parasitics/${level}_$corner.spef" "$OUT/clock_only/spef/${copy}_$corner.spef"
+  done
+done
+ln -sfn "$(realpath "$SOURCE/rosario_quad")" "$OUT/clock_only/top/rosario_quad"
 fi
 
 # Level timing: the top with the copy u_quad_sw's views, and every partition copy; then the same without the fill
 for mode in $modes; do
   for corner in $corners; do
     jobs=""
-    for copy in top $copies bare_top bare_quad; do
+    for copy in top $copies bare_top bare_quad clock_top $(printf 'clock_%s ' $copies); do
       case $copy in
         top) level=rosario_bie; build=$OUT/top; dir=$OUT/levels ;;
+        clock_top) level=rosario_bie; build=$OUT/clock_only/top; dir=$OUT/clock_only/levels ;;
+        clock_*) level=rosario_quad; build=$OUT/clock_only/${copy#clock_}; dir=$OUT/clock_only/levels/${copy#clock_} ;;
         bare_top) level=rosario_bie; build=$SOURCE; dir=$OUT/bare/levels ;;
         bare_quad) level=rosario_quad; build=$SOURCE; dir=$OUT/bare/levels ;;
         *) level=rosario_quad; build=$OUT/$copy; dir=$OUT/levels/$copy ;;
@@ -129,22 +151,24 @@ for mode in $modes; do
     done
   done
 done
-step "timed each level and copy, with and without the fill"
+step "timed each level and copy, with and without the fill, and with the fill on the clocks only"
 
 # Flat timing with each copy's own wires, then without the fill
 for mode in $modes; do
   for corner in $corners; do
     env MODE=$mode CORNER=$corner BUILD_DIR="$OUT/top" FLAT_DIR="$OUT/flat" QUAD_SPEF_DIR="$OUT/spef" $PNR \
       scripts/flat_timing.tcl > "$OUT/flat/${mode}_$corner.log" 2>&1 &
-    mkdir -p "$OUT/bare/flat"
+    mkdir -p "$OUT/bare/flat" "$OUT/clock_only/flat"
     env MODE=$mode CORNER=$corner BUILD_DIR="$SOURCE" FLAT_DIR="$OUT/bare/flat" $PNR \
       scripts/flat_timing.tcl > "$OUT/bare/flat/${mode}_$corner.log" 2>&1 &
+    env MODE=$mode CORNER=$corner BUILD_DIR="$OUT/clock_only/top" FLAT_DIR="$OUT/clock_only/flat" \
+      QUAD_SPEF_DIR="$OUT/clock_only/spef" $PNR scripts/flat_timing.tcl > "$OUT/clock_only/flat/${mode}_$corner.log" 2>&1 &
   done
   wait
 done
 for mode in $modes; do
   for corner in $corners; do
-    for dir in "$OUT/flat" "$OUT/bare/flat"; do
+    for dir in "$OUT/flat" "$OUT/bare/flat" "$OUT/clock_only/flat"; do
       grep -q '^flat: flat\.' "$dir/${mode}_$corner.log" \
         || { failed=$((failed + 1)); echo "fill_timing: flat $mode $corner in $dir did not finish"; }
     done

@@ -299,6 +299,9 @@ if {$partitions eq "netlists"} {
   progress "measured the clocks at [dict size $reached] sinks"
 }
 
+# Report the worst paths in no class
+report_unclassified flat
+
 # Give the verdict
 if {$misses} {
   puts "flat: $prefix failed, $misses misses and $excused pending"

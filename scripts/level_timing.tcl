@@ -51,4 +51,5 @@ foreach {side check} {setup max hold min} {
 report_endpoint_counts $prefix
 set empty [report_path_classes $out $prefix]
 puts "$prefix: [write_hold_endpoints $out] endpoints under +0.5 ns of hold slack, listed in $out/hold_endpoints.txt"
+report_unclassified $prefix
 puts "timing: $prefix done, reports in $out"

@@ -1,7 +1,8 @@
 # Worst paths by class
 # Sourced by the timing scripts once a design is linked, annotated and constrained. Each class is a set of start or end
 # points, and for each the worst setup and hold path is printed with the number of endpoints below 0 and below +0.1 ns
-# of setup slack. The ten worst setup paths of each class go to CLASS_setup.txt in the given folder.
+# of setup slack. The ten worst setup paths of each class go to CLASS_setup.txt in the given folder. The worst paths
+# outside every class are printed as the class unclassified.
 
 # Cells whose full name matches a regular expression, among the given cells
 proc cells_matching {cells pattern} {
@@ -65,8 +66,9 @@ proc path_classes {} {
     lappend classes bank_enables [list -to $enables]
   }
   # Spine crossings: paths into and out of the partitions, through their pins where they are netlists and to or from
-  # them where they are views
-  set partitions [get_cells -quiet -hierarchical -filter "ref_name == rosario_quad"]
+  # them where they are views. The flat link gives each copy but one a module of its own (rosario_quad_u_quad_sw),
+  # so the name is matched as a prefix.
+  set partitions [get_cells -quiet -hierarchical -filter "ref_name =~ rosario_quad*"]
   if {[llength $partitions]} {
     set partition_pins [get_pins -of_objects $partitions]
     if {[get_property [lindex $partitions 0] is_hierarchical]} {
@@ -128,6 +130,31 @@ proc report_path_classes {folder prefix} {
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $folder/${name}_setup.txt
   }
   return $empty
+}
+
+# Print the worst setup and hold path that no class holds
+# Every class is set as a false path, and the worst slack that remains lies outside all of them. Call it last in a
+# session, because removing the false paths again with unset_path_exceptions did not restore the slacks.
+proc report_unclassified {prefix} {
+  foreach {name selection} [path_classes] {
+    set_false_path {*}$selection
+  }
+  set line [format "%s: class %-20s" $prefix unclassified]
+  set start none
+  set end none
+  foreach {side check} {setup max hold min} {
+    set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+      append line [format " %s none" $side]
+      continue
+    }
+    append line [format " %s %s" $side [sta::format_time [$worst slack] 3]]
+    if {$side eq "setup"} {
+      set start [get_full_name [$worst startpoint]]
+      set end [get_full_name [$worst pin]]
+    }
+  }
+  puts "$line; worst setup from $start to $end"
 }
 
 # Count the endpoints of the selected paths below 0 and below +0.1 ns of setup slack, each by its worst path

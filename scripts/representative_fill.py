@@ -4,7 +4,8 @@ The kit's filler fills only the holes of a seal ring, so the copy gets a ring on
 the kit's filler script, run from the installed kit with the kit's technology, draws the fill on all its layers. The
 filled copy is a scratch file for timing, density and the keep-out check; it is never handed off.
 
-    python3 scripts/representative_fill.py TOP.gds FILLED.gds [--no-activ] [--activ-tiles NX NY] [--report COVERAGE.txt]
+    python3 scripts/representative_fill.py TOP.gds FILLED.gds [--block-fill FILL.gds] [--no-activ] [--activ-tiles NX NY]
+        [--report COVERAGE.txt]
 
 Writes the filled GDS and prints (and with --report writes) the fill's coverage of the die by layer.
 
@@ -13,6 +14,9 @@ by the machine. With --activ-tiles the metal fill is drawn over the whole die in
 fill in NX by NY tiles, each a scratch copy clipped to its tile and a margin, with its own seal ring around the tile;
 the tiles' fill is then put into the filled copy. A fill cell that a tile's edge would cut is drawn by neither tile,
 and the report gives the area of those seams.
+
+With --block-fill, the block's own metal fill (scripts/metal_fill.py) is placed in the copy before the kit's filler
+runs, as the chip merges it, and the report gives the fill that the kit's filler adds over the block on each layer.
 """
 
 import argparse
@@ -40,10 +44,12 @@ def fail(message):
     sys.exit(1)
 
 
-def add_ring(source, target, strip_keepouts=False):
+def add_ring(source, target, strip_keepouts=False, block_fill=None):
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
+    if block_fill:
+        place_block_fill(layout, top, block_fill)
     if strip_keepouts:
         # Only for the keep-out check's fault case: the banks' no-fill markers on Metal1 to Metal4 are taken off
         for number in (8, 10, 30, 50):
@@ -60,6 +66,33 @@ def add_ring(source, target, strip_keepouts=False):
     top.shapes(layout.layer(*BOUNDARY)).insert(db.Box(die.to_itype(layout.dbu)))
     layout.write(target)
     return top.name, die
+
+
+def place_block_fill(layout, top, path):
+    """Place the top cell of the block's fill GDS in the top, at the origin."""
+    names = {cell.name for cell in layout.each_cell()}
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"can't read {path}: {error}")
+    fills = [cell for cell in layout.top_cells() if cell.name not in names]
+    if len(fills) != 1:
+        fail(f"{path} must hold one top cell, found {[cell.name for cell in fills]}")
+    top.insert(db.CellInstArray(fills[0].cell_index(), db.Trans()))
+
+
+def fill_areas(path):
+    """Area of the fill (purpose 22) of a fill GDS by layer number, in um2."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    areas = {}
+    for number in LAYERS.values():
+        index = layout.find_layer(number, FILL)
+        region = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+        region.merge()
+        areas[number] = region.area() * layout.dbu * layout.dbu
+    return areas
 
 
 def run_filler(ring_gds, filled_gds, no_activ, only_activ=False):
@@ -154,7 +187,7 @@ def add_fill(filled_gds, top_name, fills):
     layout.write(filled_gds)
 
 
-def coverage(filled_gds, top_name, die):
+def coverage(filled_gds, top_name, die, block=None):
     layout = db.Layout()
     layout.read(filled_gds)
     top = layout.cell(top_name)
@@ -173,8 +206,11 @@ def coverage(filled_gds, top_name, die):
                 area = region.area() * layout.dbu * layout.dbu
             figures.append(area)
         drawn, fill = figures
-        lines.append(f"{name:10s} drawn {100 * drawn / die_area:6.2f}%  fill {100 * fill / die_area:6.2f}%  "
-                     f"fill area {fill:14.1f} um2")
+        line = (f"{name:10s} drawn {100 * drawn / die_area:6.2f}%  fill {100 * fill / die_area:6.2f}%  "
+                f"fill area {fill:14.1f} um2")
+        if block is not None:
+            line += f"  block fill {block[number]:12.1f} um2  filler adds {fill - block[number]:12.1f} um2"
+        lines.append(line)
     return lines
 
 
@@ -188,12 +224,13 @@ def main():
     parser.add_argument("--parallel", type=int, default=2, help="tiles filled at once")
     parser.add_argument("--strip-keepouts", action="store_true",
                         help="fault case: take the banks' no-fill markers off the copy before filling")
+    parser.add_argument("--block-fill", help="the block's own metal fill GDS, placed before the kit's filler runs")
     parser.add_argument("--report")
     args = parser.parse_args()
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
     ring_gds = args.filled + ".ring.gds"
-    top_name, die = add_ring(args.source, ring_gds, args.strip_keepouts)
+    top_name, die = add_ring(args.source, ring_gds, args.strip_keepouts, args.block_fill)
     tiled = args.activ_tiles is not None
     seconds = run_filler(ring_gds, args.filled, args.no_activ or tiled)
     os.remove(ring_gds)
@@ -210,7 +247,9 @@ def main():
     lines = [f"representative fill of {top_name}, die {die.width():.2f} x {die.height():.2f} um, "
              f"{how}, filler {seconds:.0f} s",
              "coverage of the die (drawn: the block's shapes, merged with hierarchy; fill: purpose 22)"]
-    lines += coverage(args.filled, top_name, die)
+    if args.block_fill:
+        how += ", with the block's metal fill placed first"
+    lines += coverage(args.filled, top_name, die, fill_areas(args.block_fill) if args.block_fill else None)
     text = "\n".join(lines)
     print(text)
     if args.report:
