@@ -530,7 +530,7 @@ SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-mar
 signoff: final-quad final-top views-top
 	@failed=""; mkdir -p $(FILL); \
 	echo "signoff: fill-checks beside the levels, log in $(FILL)/checks.log"; \
-	( $(MAKE) --no-print-directory fill-checks FILL_PARALLEL=1 > $(FILL)/checks.log 2>&1; echo $$? > $(FILL)/checks.rc ) & \
+	( $(MAKE) --no-print-directory -j 3 fill-checks FILL_PARALLEL=1 > $(FILL)/checks.log 2>&1; echo $$? > $(FILL)/checks.rc ) & \
 	fill_lane=$$!; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \

@@ -71,6 +71,12 @@ def main():
                 box = polygon.bbox()
                 if not polygon.is_box():
                     fail(f"a fill shape on {name} is not a box: {polygon}")
+                # Trim a box that the copy's outline cut to an odd width or height by 1 nm: the database takes no
+                # special wire that is odd in both directions
+                if clip is not None:
+                    box = db.Box(box.left, box.bottom, box.right - box.width() % 2, box.top - box.height() % 2)
+                    if box.width() == 0 or box.height() == 0:
+                        continue
                 output.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
                 count += 1
                 area += box.area()

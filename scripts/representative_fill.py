@@ -69,7 +69,10 @@ def add_ring(source, target, strip_keepouts=False, block_fill=None):
 
 
 def place_block_fill(layout, top, path):
-    """Place the top cell of the block's fill GDS in the top, at the origin."""
+    """Place the fill cells of the block's fill GDS in the top, at the origin.
+
+    The fill's top cell is flattened into the top by one level: the density deck, which works on the hierarchy,
+    needed over ten times as long on a layer when the fill came as one cell over the whole die."""
     names = {cell.name for cell in layout.each_cell()}
     try:
         layout.read(path)
@@ -78,7 +81,9 @@ def place_block_fill(layout, top, path):
     fills = [cell for cell in layout.top_cells() if cell.name not in names]
     if len(fills) != 1:
         fail(f"{path} must hold one top cell, found {[cell.name for cell in fills]}")
-    top.insert(db.CellInstArray(fills[0].cell_index(), db.Trans()))
+    for inst in fills[0].each_inst():
+        top.insert(inst.cell_inst)
+    layout.delete_cell(fills[0].cell_index())
 
 
 def fill_areas(path):

@@ -266,8 +266,10 @@ proc repair_routed {out} {
   if {$::eco_upsize_slew_drivers} {
     upsize_drivers $weak_drivers
   }
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup
+  set eco_setup_margin [dict get $::eco_fill_setup_loss [file tail $out]]
+  figure eco_setup_target_ns [format %.3f $eco_setup_margin]
+  if {[sta::worst_slack_cmd max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   set eco_hold_margin [expr {$hold_margin + [dict get $::eco_fill_hold_loss [file tail $out]]}]
   figure eco_hold_target_ns [format %.3f $eco_hold_margin]

@@ -186,16 +186,19 @@ set hold_buffer_limit 2.0
 # Timing repair on the routed wires
 # The flow's extraction is sign-off's, and the banks' data pins, where sign-off found hold misses, keep a small margin.
 set eco_bank_hold_margin 0.02
-# The ECO's hold target elsewhere is the margin above, raised by the largest loss of hold slack that the representative
-# fill caused at any endpoint whose hold slack without the fill is under 0.2 ns, by level and flat (run r32, release
-# 1.2's layouts, fill tied to ground): 125 MHz partition 0.011 ns, top 0.009 ns; grade partition 0.008 ns, top 0.007 ns.
-# The band holds every endpoint that the repair pads. Endpoints further from 0 lose more, since their paths are longer
-# (up to 0.061 ns at an output port with 0.312 ns), and a target raised by that loss made the 125 MHz top's hold cells
-# 2.44% of its cell area, over the 2% limit (doc/floorplan.rst, section Fill).
+# The ECO leaves as margin the slack that the block's metal fill takes (doc/floorplan.rst, section Fill), as measured
+# on release 1.3's layouts with the fill tied to ground for setup, and for hold also with the fill on the clock nets
+# only (run r36). The setup target is the level's largest loss of setup slack, rounded up to 10 ps. The hold target is
+# the margin above raised by the largest loss of hold slack at any endpoint whose slack without the fill is under
+# 0.2 ns, by level and flat, the band that the repair pads. Endpoints further from 0 lose more, since their paths are
+# longer, and a target raised by that loss made the 125 MHz top's hold cells 2.44% of its cell area in release 1.2, over
+# the 2% limit.
 if {$grade eq "133"} {
-  set eco_fill_hold_loss [dict create rosario_quad 0.008 rosario_bie 0.007]
+  set eco_fill_setup_loss [dict create rosario_quad 0.50 rosario_bie 0.29]
+  set eco_fill_hold_loss [dict create rosario_quad 0.027 rosario_bie 0.017]
 } else {
-  set eco_fill_hold_loss [dict create rosario_quad 0.011 rosario_bie 0.009]
+  set eco_fill_setup_loss [dict create rosario_quad 0.19 rosario_bie 0.39]
+  set eco_fill_hold_loss [dict create rosario_quad 0.023 rosario_bie 0.015]
 }
 # The grade's ECO also gives the driver of a net still inside the slew margin the next stronger buffer (flow/common/routing.tcl)
 set eco_upsize_slew_drivers [expr {$grade eq "133"}]
