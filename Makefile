@@ -128,13 +128,17 @@ bench:
 	bash tools/bench_sim.sh
 
 # Read suppression bench of the partition, and both benches failing with the held bit's clear removed
-.PHONY: hold-bench hold-fault
+.PHONY: hold-bench hold-fault probe-fault
 
 hold-bench:
 	PERIOD_NS=$(CORE_PERIOD) HOLD_BUILD=$(abspath $(BUILD))/hold/bench bash tests/run_hold_bench.sh 1 2 3 4
 
 hold-fault:
 	PERIOD_NS=$(CORE_PERIOD) HOLD_BUILD=$(abspath $(BUILD))/hold bash tests/hold_fault.sh
+
+# The top-level probe bench on clean RTL and on the capture gate and bank write faults
+probe-fault:
+	PERIOD_NS=$(CORE_PERIOD) PROBE_BUILD=$(abspath $(BUILD))/probe bash tests/probe_fault.sh
 
 # Sign-off checks of the sources alone, coverage included since the RTL freeze
 DESIGN_CHECKS := lock,design,bench,mutants,coverage
@@ -494,7 +498,7 @@ pictures: final-quad final-top
 CI_LANES := design-checks-quad design-checks-top ci-layout
 CI_STEPS := synth-quad synth-top place-quad final-quad views-quad place-top final-top early check-floorplan \
             check-clocks check-flow check-routed parasitics check-margins equiv-quad equiv-top scan-sim bist-gates \
-            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault flat-timing
+            bist-gates-faults xreset-rtl xreset-netlist test-check-ir test-check-workload-power test-fill-checks hold-bench hold-fault probe-fault flat-timing
 
 ci:
 	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
@@ -523,7 +527,7 @@ ci-layout:
 # Every step runs even after a failure, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-margins equiv-quad equiv-top scan-sim bist-gates \
-                  bist-gates-faults xreset-rtl hold-bench hold-fault \
+                  bist-gates-faults xreset-rtl hold-bench hold-fault probe-fault \
                   xreset-netlist flat-timing power-runs check-ir check-workload-power integration-figures test-fill-checks \
                   handoff
 

@@ -144,3 +144,9 @@ reason = "BIST acknowledge and status levels, read through the TAP; the fail bit
 top = "rosario_quad_bist_tb"
 files = ["tb/rosario_quad_bist_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Capture gates and bank writes inside the four partitions, probed under the top-level bench's BIST run
+[[extra_bench]]
+top = "rosario_bie_probe_tb"
+files = ["model/rosario_model_pkg.sv", "tb/rosario_bench_pkg.sv", "tb/rosario_bie_monitor.sv", "tb/rosario_bie_tb.sv", "tb/rosario_bie_probe_tb.sv"]
+plusargs = ["+test=bist +seed=2"]
