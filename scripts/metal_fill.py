@@ -184,7 +184,7 @@ def main():
     layout = db.Layout()
     layout.dbu = source.dbu
     fill_top = layout.create_cell(f"{top.name}_metal_fill")
-    fill_top.shapes(layout.layer(189, 0)).insert(outline.to_itype(source.dbu))
+    fill_top.shapes(layout.layer(189, 4)).insert(outline.to_itype(source.dbu))
     lines = [f"block metal fill of {top.name}, outline {outline.width():.2f} x {outline.height():.2f} um, "
              f"area {area.width():.2f} x {area.height():.2f} um, {time.time() - started:.0f} s",
              f"{'layer':8s} {'space':>6s} {'free':>14s} {'fill':>14s} {'shapes':>9s} {'of area':>8s} {'of free':>8s}"]
