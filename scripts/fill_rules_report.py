@@ -3,7 +3,7 @@
     python3 scripts/fill_rules_report.py TABLES_DIR EXTRA_DIR
 
 TABLES_DIR holds the kit's DRC run of its fill tables on the filled copy, EXTRA_DIR its whole deck on the copy that
-keeps only the fill layers and TRANS (make check-fill-rules). Reads each run's log and merged report, prints the
+keeps only the fill layers and TRANS (make check-fill-rules). Reads each run's log and its report, prints the
 number of rules run and the markers of each rule with any, and the fill rules that ran. Exits 1 on any marker, on a
 run that did not finish, or on a report missing, unreadable or without a fill rule.
 """
@@ -35,7 +35,10 @@ def read_run(folder):
         text = log.read()
     if "Total DRC Run time" not in text:
         fail(f"the run in {folder} did not finish (no run time in its log)")
-    reports = glob.glob(os.path.join(folder, "*_full.lyrdb"))
+    # A run of named tables writes one report; a whole run merges its decks' reports into one named _full
+    reports = glob.glob(os.path.join(folder, "*.lyrdb"))
+    if len(reports) > 1:
+        reports = [path for path in reports if path.endswith("_full.lyrdb")]
     if len(reports) != 1:
         fail(f"{folder} holds {len(reports)} merged reports, not one")
     try:

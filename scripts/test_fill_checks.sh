@@ -137,6 +137,13 @@ rules_run $work/rules_marker M3Fil.b
 rules_run $work/rules_unfinished ""
 echo "INFO | killed" > $work/rules_unfinished/run.log
 expect "fill rules, no marker" 0 "the kit's fill rules pass" python3 scripts/fill_rules_report.py $work/rules_good $work/rules_good
+rules_run $work/rules_tables ""
+mv $work/rules_tables/copy_rosario_bie_full.lyrdb $work/rules_tables/copy_rosario_bie_metalnfiller.lyrdb
+expect "fill rules, the one report of a run of tables" 0 "the kit's fill rules pass" \
+  python3 scripts/fill_rules_report.py $work/rules_tables $work/rules_good
+cp $work/rules_good/copy_rosario_bie_full.lyrdb $work/rules_tables/copy_rosario_bie_other.lyrdb
+expect "fill rules, two reports and none merged" 1 "holds 0 merged reports" \
+  python3 scripts/fill_rules_report.py $work/rules_tables $work/rules_good
 expect "fill rules, a spacing marker" 1 "M3Fil.b: 1 markers" \
   python3 scripts/fill_rules_report.py $work/rules_good $work/rules_marker
 expect "fill rules, a run that did not finish" 1 "did not finish" \
