@@ -302,6 +302,59 @@ as anywhere (median 5.0% on Metal2); every window over the banks at the
 die's west and east edges passes. The release run r35 (commit 34fc79a)
 repeated F1 to F3's checks in both parts with the same figures.
 
+Density closure review
+----------------------
+
+Release 1.4 makes the block's metal fill pass every 800 µm window rule
+wherever the chip places the block, in both parts, with the timing closed
+with that fill. Its plan was reviewed against the release 1.3 figures.
+
+==== ======== ====================================== ======================================= ===================================
+Id   Severity Failing case                           Fix                                     Covered by
+==== ======== ====================================== ======================================= ===================================
+D1   serious  The third attempt of 1.3 could not     The order of attempts ends with the     Not needed: the first attempt,
+              reach the failing windows: Metal5      block's own metal, chosen per layer     squares 0.42 µm apart, passes every
+              straps stand only over the banks at    and level from the window trace, its    window in both parts (``make
+              the die's edges, where every window    cost stated before the work             check-windows``, runs r36 and r37),
+              passes                                                                         so no strap was added
+D2   serious  The chip's filler can't draw the fill  The block hands off its Metal1 to       ``make metal-fill``; the fill GDS in
+              that closes the windows: in batch it   Metal5 fill as a GDS of its own,        ``SHA256SUMS`` (``make handoff``);
+              takes no spacing and draws 1.5 and     drawn flat over the block by the        ``make check-fill-rules``, the kit's
+              2.0 µm spacings, and its dialog draws  project's own script to the kit's fill  fill tables and extra fill rules on
+              squares only                           rules, 0.42 µm inside the outline       the filled copy
+D3   serious  Windows judged on a grid anchored to   ``scripts/check_windows.py`` measures   ``make check-windows`` on both parts:
+              the block, while the chip's deck       every 800 µm window over the block      lowest 26.2% (125 MHz) and
+              anchors them to the chip, so windows   stepped by 100 µm and gives the lowest  25.75% (grade), on Metal3 (run
+              shifted by up to 200 µm were never                                             (run r37); ``make windows-fault``
+              measured                                                                       fails with one window emptied (140
+                                                                                             windows under 25%, run r36)
+D4   serious  CI under an hour was not credible      One tile drawn, carried into a          The tile: 18.7 s and 0.22 GB to draw,
+              with the denser fill, and the hand-off database and extracted first; the fill, 2.6 s and 0.39 GB to extract (run
+              in CI depended on the timing with      its timing and the density move to      r36); CI keeps the fill checks' 43
+              fill                                   ``make signoff``                        cases on small inputs; CI's time in
+                                                                                             the README
+D5   serious  Grounded fill credits hold by slowing  Hold is also timed with the fill on     ``make fill-timing`` both ways, the
+              data paths; keep-aways work against    the clock nets only and the worse       worse counted (clock-only is worse
+              density                                counts; the ECO leaves the measured     by up to 0.022 ns, run r36); hold
+                                                     setup and hold losses as margin;        cells 0.73/0.83% and 0.91/1.76%
+                                                     no keep-away markers                    (``make check-routed``, run r37)
+==== ======== ====================================== ======================================= ===================================
+
+The review's minor points were taken as well: the large squares are
+2.42 µm wide, the block's fill keeps 1.0 µm from TRANS and clear of the
+metal-fill exclusion layer, and the flat timing with each partition copy's
+own fill governs, since the top's level timing reads one copy's views. The
+fill took more setup than the plan expected, up to 0.404 ns on release
+1.3's layouts, which left the grade partition 0.150 ns short there (run
+r36); the ECO's setup margin closes it. The rest row of the timing table
+took a path outside every named class only when it was a session's worst,
+so the grade top's rest read +0.731 ns with the fill against +0.291 ns
+without it in release 1.3: the path from ``u_refstore.answer_bank`` to
+``u_control.u_registers.response_data[25]`` is in no class and was still
+there at +0.293 ns, behind a port path at +0.277 ns. The timing sessions
+now report the worst paths outside every class, and the table counts them
+in the rest.
+
 Known weaknesses
 ----------------
 
@@ -317,7 +370,8 @@ Known weaknesses
   Only the reload rule covers it.
 * In the RTL benches that sign-off runs, every bank is the kit's model,
   which never fails a compare, so the main benches show no failing bank
-  reported through the TAP, and the top's mutant 112 survives there. The
+  reported through the TAP, and the top's mutant 112 survives the locked
+  bench there, which only the probe bench kills. The
   gate-level BIST runs (I11) show each bank's fail bit through the TAP, but
   on the final netlists, not on the RTL that the mutants change.
 * In the 133 MHz grade the top's fast-corner hold is +0.015 ns flat, on
@@ -349,14 +403,19 @@ to new tests: the test-mode reset mutant at the top (20) to a run in
 ``test=reset_apb``, and the partition's BIST enables (92, 108) and its
 pass control left unreset (91) to the partition's BIST bench
 (``tb/rosario_quad_bist_tb.sv``), which checks that the partition's
-outputs stay idle after reset. The figures are those of run r30, the same
-in both parts; the RTL change of release 1.2 drew a new set at the top.
-Survivors are argued equivalent at the ports by reading the RTL, not by
-proof. Two of them, 96 and 112, lie in logic that release 1.2 added or
-now leans on, and no better test was written for them before the release
-run. Commit 026e5d2, after it, adds checks to the partition's hold bench
-that fail on both changes (``make hold-fault``), but the top's mutant runs
-do not run that bench, so they stay listed as misses of release 1.2.
+outputs stay idle after reset. Survivors are argued equivalent at the
+ports by reading the RTL, not by proof. The top's 96 and 112 lie in logic
+that release 1.2 added or now leans on. The partition's hold bench catches
+both changes (``make hold-fault``), but the top's mutant runs place each in
+one partition copy, which a bench of the partition can't see. The top's
+probe bench (``tb/rosario_bie_probe_tb.sv``) runs the locked top-level
+bench on ``test=bist`` and checks, inside all four partitions, that each
+capture gate pulses only after a read or BIST read of its bank and that
+each bank write follows a camera word for it. It kills both (control 17 of
+20 at the top with the extra benches, commit 0d1d1e2), and ``make
+probe-fault`` shows it failing on both changes. Extra benches don't count
+at a release, where the top's control figure stays 15 of 20 (75%), the
+design's own bench alone; the table keeps 96 and 112 for that reason.
 
 ========= ============================================ ==============================================
 Mutant    Change                                       Why no port shows it

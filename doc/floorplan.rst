@@ -595,25 +595,107 @@ Fill
 Who fills
 ~~~~~~~~~
 
-The block is handed off unfilled, and the chip draws the fill, flat over
-every block at once, with the kit's filler, which fills the holes of the
-chip's seal ring. Fill drawn inside the block would not serve, for three
-reasons:
+The block draws its own fill on Metal1 to Metal5 and hands it off as a GDS
+of its own, ``rosario_bie_metal_fill.gds``, drawn flat over the whole top
+with the partitions in place. The chip merges it and draws the rest with
+the kit's filler: Activ, GatPoly, TopMetal1 and TopMetal2 over the block,
+and every layer outside it. The block's signed GDS, database and views stay
+unfilled, because the sign-off command's extraction reads the database and
+not the GDS.
 
-* the sign-off command's extraction reads the database and not the GDS, so
-  fill drawn in the GDS would change neither the sign-off timing nor its
-  power;
-* a partition's own fill would reach its outline (the router's fill rules
-  keep 0 µm to it), closer to the top's wires than the fill spacing of
-  0.42 µm on Metal1 to Metal5 and 3.0 µm on TopMetal1, and the top has no
-  routing halo around the partitions; at the top the command's DRC reads
-  only the partition's drawing layers near the top's shapes, so such a
-  violation would pass at both levels;
-* the kit's filler draws metal inside a bank wherever the bank's own metal
-  leaves room, since the bank's layout carries no keep-out.
+The chip can't be asked to draw this fill with the kit's filler. Run in
+batch, the filler takes no spacing and keeps 1.5 µm between its squares on
+Metal1 and Metal2 and 2.0 µm on Metal3 to Metal5, and its dialog sets only
+those five spacings and draws squares only. At those spacings 16 to 29 of
+the top's 800 µm windows stayed under 25% on each of Metal2 to Metal5 in
+release 1.3 (run r33). The block's rows hold filler cells only
+(``sg13g2_fill_1`` to ``_8``).
 
-The block's rows hold filler cells only (``sg13g2_fill_1`` to ``_8``), and
-sign-off stays on the unfilled database and GDS.
+The block's fill
+~~~~~~~~~~~~~~~~
+
+``make metal-fill`` (``scripts/metal_fill.py``) draws the fill to the
+kit's metal fill rules (the kit's layout rules, section Metal fill):
+
+================================= =============================================
+Rule                              Block's fill
+================================= =============================================
+Width, 1 to 5 µm                  2.42 µm squares first, then 1 µm squares in
+                                  what is left (3.5 and 1 µm on Metal1)
+Fill to fill, at least 0.42 µm    0.42 µm on Metal2 to Metal5, 1.5 µm on Metal1
+Fill to metal, 0.42 µm            0.42 µm from drawing and pin shapes
+Fill to TRANS, 1.0 µm             1.0 µm
+Markers                           clear of each layer's no-fill (datatype 23)
+                                  and slit (24) shapes and of the metal-fill
+                                  exclusion layer (160/0)
+Block outline                     at least 0.42 µm inside it
+================================= =============================================
+
+Metal1 keeps the kit's batch spacing, because its windows pass with it and
+the wider spacing keeps the fill further from the cells' pins. Each square
+is placed inside a footprint 0.21 µm larger on every side, so that two
+footprints that touch keep 0.42 µm between their squares. The die is cut
+into 200 µm tiles that the workers fill in parallel, and no square crosses
+a tile's edge. The GDS holds arrays of 11 small fill cells in one top cell
+(30 MB).
+
+Before any flow setting changed, one 800 µm tile in the middle of the 125
+MHz top was drawn, carried into a copy of the top's database and extracted:
+18.7 s and 0.22 GB to draw, 0.8 s to carry 154,778 boxes into the
+database, 2.6 s and 0.39 GB to extract at the slow corner (run r36). The
+whole top is therefore drawn in one run (about 3 minutes with 4 workers,
+0.4 GB) and carried into one database per level.
+
+Cause
+~~~~~
+
+In each window that the kit's density deck flagged in release 1.3
+(``scripts/window_cause.py``, run r36), half or more of the window is free
+for fill, that is at least 0.42 µm from the layer's metal, but the free
+area lies in strips between wires. The kit's squares at 1.5 and 2.0 µm
+spacing cover 6 to 11% of it, and the block's squares at 0.42 µm 29 to 46%.
+Medians over the flagged windows of the 125 MHz part, in % of the window
+(the grade's are within 2 points):
+
+====== ======= ========= ============= ========== ============ ============= ===============
+Layer  Windows Own metal Free for fill Kit's fill Block's fill Own and kit's Own and block's
+====== ======= ========= ============= ========== ============ ============= ===============
+Metal2 27      15.9%     54.6%         5.0%       17.0%        21.9%         34.8%
+Metal3 24      17.5%     53.6%         3.2%       16.5%        21.5%         35.1%
+Metal4 18      17.5%     56.7%         4.1%       23.4%        21.8%         39.7%
+Metal5 28      11.4%     73.1%         7.1%       33.4%        21.9%         48.9%
+====== ======= ========= ============= ========== ============ ============= ===============
+
+Windows
+~~~~~~~
+
+The chip's density deck steps its windows by 400 µm from the chip's
+corner, so each window over the block moves with the block's place in the
+chip. ``make check-windows`` (``scripts/check_windows.py``) therefore
+measures every 800 µm window over the block, stepped by 100 µm from its
+corner and flush with its right and top edges, 468 windows a layer, with
+the block's own metal and fill (the deck counts drawing and fill, less
+slits). It fails on any window under 25% or over 75%. ``make
+windows-fault`` empties the fill from the window at (1300, 800) µm and
+requires the check to fail (140 windows under 25% on release 1.3's
+layout). The first attempt, squares on every layer, passes every window in
+both parts (run r37), so bars along the routing direction and more metal of
+the block's own were not needed. Lowest window in %:
+
+====== =========== =============
+Layer  125 MHz     133 MHz grade
+====== =========== =============
+Metal1 27.93       28.87
+Metal2 28.05       27.47
+Metal3 26.22       25.75
+Metal4 35.65       34.61
+Metal5 31.78       33.92
+====== =========== =============
+
+The thinnest windows lie over the spine and the partitions' logic beside
+it, where the block's own metal is lowest. Metal3 has the least margin,
+about 1 point. Windows that reach past the block's outline also hold the
+chip's metal and are the chip's to check.
 
 Bank keep-outs
 ~~~~~~~~~~~~~~
@@ -622,32 +704,37 @@ Each level marks its own banks in its top cell with the kit's no-fill
 layers on Metal1 to Metal4 (``Metal1.nofill`` to ``Metal4.nofill``,
 datatype 23), over each bank's outline, when the GDS is merged
 (``flow/common/merge_gds.py``): four in each partition and two at the top.
-Fill above the banks, on Metal5 to TopMetal2, stays allowed, since the
-banks' own metal ends at Metal4. No other net class has a keep-out: the
-timing with fill below measured no cost that calls for one.
+The block's fill keeps out of them, and fill above the banks, on Metal5 to
+TopMetal2, stays allowed, since the banks' own metal ends at Metal4. No
+other net class has a keep-out or a keep-away marker, because the windows'
+margin leaves no fill to spare and the margins below cover the timing.
 ``make check-bank-fill`` finds the 18 banks in the filled copy and fails on
-any fill shape inside a bank outline on Metal1 to Metal4;
-``make bank-fill-fault`` fills a copy whose markers were taken off and
-requires the same check to fail on it (6,536 shapes inside the banks on
-release 1.2's layout, run r32).
+any fill shape inside a bank outline on Metal1 to Metal4. ``make
+bank-fill-fault`` draws the block's fill with the markers ignored and
+requires the same check to fail on it.
 
 Representative fill
 ~~~~~~~~~~~~~~~~~~~
 
-``make fill`` draws the fill that the chip will draw on a scratch copy of
-the top's final GDS, partitions in place (``scripts/representative_fill.py``):
-a ring on the seal layer (``EdgeSeal``, 20 µm wide) around the die, the
-die's outline on ``prBoundary`` for the density deck, and the kit's filler
-script run from the installed kit with the kit's technology, copying none of
-its files. Metal1 to TopMetal2 are filled over the whole die in one run.
-The filler's Activ and GatPoly step works on the die flat and stopped at
-39.6 GB, when the machine ran out of memory, so Activ and GatPoly are filled
-in 3 x 2 tiles: each tile is a copy clipped to the tile and a 10 µm margin,
-with its own ring on the tile's edge, and the tiles' Activ and GatPoly fill
-is put into the filled copy. A fill cell that a tile's edge would cut is
-drawn by neither tile, so along the 8,157 µm of seams a strip up to 5 µm wide
-may lack Activ and GatPoly fill. The copy is never handed off; the fill's
-coverage by layer is in ``build/fill/coverage.txt``.
+``make fill`` (``scripts/representative_fill.py``) builds the chip's view of
+the fill on a scratch copy of the top's final GDS: the block's fill cells
+placed in the top, a ring on the seal layer (``EdgeSeal``, 20 µm wide)
+around the die, the die's outline on ``prBoundary`` for the density deck,
+and the kit's filler script, run from the installed kit, on every layer.
+Over the block the filler then adds Activ, GatPoly, TopMetal1 and TopMetal2
+fill, and on Metal1 to Metal5 only 1,674, 68, 4, 13 and 0 µm² (125 MHz,
+run r37), so it keeps its spacing from the block's fill. The Activ and
+GatPoly step works on the die flat and needs more memory than the machine
+has, so it runs in 3 x 2 tiles, each a clipped copy with its own ring, and
+a fill cell that a tile's edge would cut is drawn by neither tile. The
+block's fill cells are placed in the copy's top cell itself: as one cell
+over the whole die they made the density deck, which works on the
+hierarchy, over ten times slower on a layer. ``make check-fill-rules``
+runs the kit's fill tables (``metalnfiller``, ``activfiller``,
+``gatpolyfiller``, ``topmetal1filler``, ``topmetal2filler``) on the filled
+copy and the kit's whole deck, whose extra rules hold the fill's width,
+spacing and distance to TRANS, on a copy that keeps only the fill layers
+and TRANS, and fails on any marker.
 
 Extraction of fill
 ~~~~~~~~~~~~~~~~~~
@@ -657,9 +744,12 @@ bit 0, with the fill over it as floating fill shapes and as special wires of
 VSS (run r32): floating, every coupling entry of the net stayed as in the
 bare extraction and its ground term moved by 0.6 aF; tied to ground, its
 ground capacitance rose from 0.483 to 0.768 fF and its coupling fell. The
-extractor does not model floating fill as conductors, so the timing with
-fill ties the fill to ground, the pessimistic case: about 1.5% more
-capacitance over a partition, against 0.6% with the floating shapes.
+extractor does not model floating fill as conductors, so setup is timed
+with the fill tied to ground, the pessimistic case for setup. Grounded fill
+slows the data paths as well as the clocks, which credits hold, so hold is
+also timed with the fill on the clock nets only (``scripts/spef_mix.py``
+takes each clock net's wires from the filled extraction and every other
+net's from the bare one), and the worse of the two counts.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -672,99 +762,109 @@ over it, extracts each at the three corners, writes the partition's views
 from the copy ``u_quad_sw``, and times each level by itself (the top with
 those views, every partition copy) and the whole chip flat, in all four
 modes at the slow and fast corners, with the same sessions on the unfilled
-databases beside them. ``scripts/fill_table.py`` gives the worst slack by
-path class (clock gates, bank reads, spine crossings, ports, scan, the rest)
-with and without the fill, the capacitance that the fill adds by net class
-(``scripts/fill_cap_delta.py``), and the largest hold loss at any endpoint,
-and fails on any negative slack with the fill. The timing with fill stands
-beside the sign-off, which stays on the unfilled database as the sign-off
-command reads it.
+databases and on the clock-only wires beside them. The top's clock-only
+level timing reads the bare partition views, so the flat timing, with each
+copy's own wires, governs across the boundary. ``scripts/fill_table.py``
+gives the worst slack by path class (clock gates, bank reads, spine
+crossings, ports, scan, the rest, which now includes every path outside
+the named classes), the capacitance that the fill adds by net class
+(``scripts/fill_cap_delta.py``), and the largest setup and hold losses, and
+fails on any negative slack with the fill.
 
-The release's layouts with the fill (run r33, commit 2374870) keep every
-setup and hold slack non-negative, in all four modes at both corners, by
-level and flat. Worst slack over the modes in ns, the partition rows the
-worst of its four copies; the rest takes the worst path where no named
-class holds it; capacitance added at the slow corner over each level (the
-partition copy ``u_quad_sw``). 125 MHz:
+The block's fill adds about 9% capacitance in a partition (16% on its clock
+nets) and 4% at the top, against 1.5% and 1% with the kit's filler in
+release 1.3. On release 1.3's layouts it took up to 0.404 ns of setup
+(the 125 MHz top's port and spine paths) and left the grade partition
+0.150 ns short, on the sampler's address path from ``u_sampler.v0[2]`` to
+``u_sampler.bank_addr[17]`` (run r36). Worst slack over the modes in ns
+with the margins below (run r37), the partition rows the worst of its four
+copies. 125 MHz:
 
-============ =============== ========== ========== ========= ========= ==============
-Level        Class           Setup bare Setup fill Hold bare Hold fill Added C, slow
-============ =============== ========== ========== ========= ========= ==============
-rosario_quad clock           +4.588     +4.542     +0.363    +0.365    0.307 pF 2.65%
-rosario_quad bank reads      +0.556     +0.552     +2.161    +2.161    0.018 pF 3.96%
-rosario_quad spine crossings +1.354     +1.346     +0.062    +0.062    0.003 pF 0.26%
-rosario_quad ports           n/a        n/a        n/a       n/a       0.000 pF 0.00%
-rosario_quad scan            +15.190    +15.125    +0.062    +0.062    0.032 pF 2.29%
-rosario_quad the rest        +0.773     +0.754     +0.098    +0.101    3.755 pF 1.48%
-rosario_quad all endpoints   +0.556     +0.552     +0.062    +0.062    4.115 pF 1.54%
-rosario_bie  clock           +0.817     +0.800     +0.463    +0.462    0.393 pF 1.73%
-rosario_bie  bank reads      +0.294     +0.286     +2.177    +2.175    0.001 pF 0.44%
-rosario_bie  spine crossings +0.819     +0.687     +0.180    +0.182    1.396 pF 0.93%
-rosario_bie  ports           +0.817     +0.687     +0.133    +0.133    1.377 pF 4.04%
-rosario_bie  scan            +4.229     +4.215     +0.061    +0.060    0.079 pF 3.72%
-rosario_bie  the rest        +1.151     +1.128     +0.061    +0.060    1.538 pF 0.53%
-rosario_bie  all endpoints   +0.294     +0.286     +0.061    +0.060    4.784 pF 0.95%
-flat         clock           +0.956     +0.937     +0.363    +0.365    both levels
-flat         bank reads      +0.294     +0.286     +2.161    +2.161    both levels
-flat         spine crossings +0.883     +0.851     +0.191    +0.192    both levels
-flat         ports           +0.954     +0.820     +0.126    +0.132    both levels
-flat         scan            +4.229     +4.215     +0.061    +0.060    both levels
-flat         the rest        +0.772     +0.754     +0.061    +0.060    both levels
-flat         all endpoints   +0.294     +0.286     +0.061    +0.060    both levels
-============ =============== ========== ========== ========= ========= ==============
+============ =============== ========== ========== ========= ========= =========== ===============
+Level        Class           Setup bare Setup fill Hold bare Hold fill Hold clocks Added C, slow
+============ =============== ========== ========== ========= ========= =========== ===============
+rosario_quad clock           +4.586     +4.399     +0.363    +0.378    +0.377      1.907 pF 16.41%
+rosario_quad bank reads      +0.556     +0.528     +2.161    +2.161    +2.160      0.065 pF 14.65%
+rosario_quad spine crossings +1.354     +1.261     +0.072    +0.072    +0.071      0.036 pF 3.42%
+rosario_quad ports           n/a        n/a        n/a       n/a       n/a         0.000 pF 0.00%
+rosario_quad scan            +15.191    +15.122    +0.072    +0.072    +0.071      0.178 pF 12.66%
+rosario_quad the rest        +0.774     +0.689     +0.081    +0.081    +0.080      22.037 pF 8.71%
+rosario_quad all endpoints   +0.556     +0.528     +0.072    +0.072    +0.071      24.224 pF 9.06%
+rosario_bie  clock           +0.913     +0.805     +0.468    +0.474    +0.473      1.806 pF 7.96%
+rosario_bie  bank reads      +0.646     +0.630     +2.093    +2.089    +2.089      0.009 pF 4.13%
+rosario_bie  spine crossings +0.820     +0.451     +0.180    +0.187    +0.170      5.720 pF 3.84%
+rosario_bie  ports           +0.820     +0.451     +0.115    +0.129    +0.116      3.276 pF 9.75%
+rosario_bie  scan            +4.254     +4.244     +0.075    +0.075    +0.075      0.145 pF 9.34%
+rosario_bie  the rest        +0.891     +0.754     +0.075    +0.075    +0.075      10.580 pF 3.60%
+rosario_bie  all endpoints   +0.646     +0.451     +0.075    +0.075    +0.075      21.535 pF 4.30%
+flat         clock           +1.022     +0.880     +0.363    +0.378    +0.377      both levels
+flat         bank reads      +0.556     +0.528     +2.093    +2.089    +2.089      both levels
+flat         spine crossings +0.827     +0.520     +0.177    +0.184    +0.181      both levels
+flat         ports           +0.923     +0.520     +0.090    +0.115    +0.101      both levels
+flat         scan            +4.254     +4.244     +0.075    +0.075    +0.075      both levels
+flat         the rest        +0.773     +0.688     +0.075    +0.075    +0.075      both levels
+flat         all endpoints   +0.556     +0.520     +0.075    +0.075    +0.075      both levels
+============ =============== ========== ========== ========= ========= =========== ===============
 
 133 MHz grade:
 
-============ =============== ========== ========== ========= ========= ==============
-Level        Class           Setup bare Setup fill Hold bare Hold fill Added C, slow
-============ =============== ========== ========== ========= ========= ==============
-rosario_quad clock           +3.863     +3.829     +0.384    +0.384    0.298 pF 2.62%
-rosario_quad bank reads      +0.401     +0.401     +2.065    +2.064    0.019 pF 3.00%
-rosario_quad spine crossings +0.772     +0.741     +0.087    +0.088    0.046 pF 1.69%
-rosario_quad ports           n/a        n/a        n/a       n/a       0.000 pF 0.00%
-rosario_quad scan            +15.181    +15.156    +0.079    +0.082    0.056 pF 4.34%
-rosario_quad the rest        +0.222     +0.147     +0.079    +0.082    3.933 pF 1.47%
-rosario_quad all endpoints   +0.222     +0.147     +0.079    +0.082    4.352 pF 1.53%
-rosario_bie  clock           +0.313     +0.277     +0.506    +0.506    0.483 pF 1.83%
-rosario_bie  bank reads      +0.537     +0.536     +1.999    +1.994    0.004 pF 1.12%
-rosario_bie  spine crossings +0.866     +0.812     +0.155    +0.156    1.668 pF 1.08%
-rosario_bie  ports           +0.313     +0.277     +0.055    +0.052    1.380 pF 4.47%
-rosario_bie  scan            +4.212     +4.239     +0.055    +0.052    0.054 pF 2.39%
-rosario_bie  the rest        +0.291     +0.731     +0.128    +0.134    1.593 pF 0.53%
-rosario_bie  all endpoints   +0.291     +0.277     +0.055    +0.052    5.182 pF 1.01%
-flat         clock           +0.465     +0.422     +0.384    +0.384    both levels
-flat         bank reads      +0.401     +0.401     +1.999    +1.994    both levels
-flat         spine crossings +0.919     +0.908     +0.153    +0.155    both levels
-flat         ports           +0.465     +0.422     +0.033    +0.028    both levels
-flat         scan            +4.212     +4.239     +0.033    +0.028    both levels
-flat         the rest        +0.222     +0.147     +0.102    +0.105    both levels
-flat         all endpoints   +0.222     +0.147     +0.033    +0.028    both levels
-============ =============== ========== ========== ========= ========= ==============
+============ =============== ========== ========== ========= ========= =========== ===============
+Level        Class           Setup bare Setup fill Hold bare Hold fill Hold clocks Added C, slow
+============ =============== ========== ========== ========= ========= =========== ===============
+rosario_quad clock           +3.855     +3.661     +0.384    +0.387    +0.387      1.774 pF 15.63%
+rosario_quad bank reads      +0.399     +0.403     +2.065    +2.064    +2.063      0.068 pF 10.63%
+rosario_quad spine crossings +0.666     +0.476     +0.112    +0.105    +0.105      0.252 pF 9.32%
+rosario_quad ports           n/a        n/a        n/a       n/a       n/a         0.000 pF 0.00%
+rosario_quad scan            +15.097    +15.148    +0.091    +0.095    +0.095      0.231 pF 17.83%
+rosario_quad the rest        +0.430     +0.350     +0.091    +0.095    +0.095      22.398 pF 8.33%
+rosario_quad all endpoints   +0.399     +0.350     +0.091    +0.095    +0.095      24.723 pF 8.67%
+rosario_bie  clock           +0.560     +0.441     +0.496    +0.506    +0.503      1.848 pF 7.01%
+rosario_bie  bank reads      +0.456     +0.455     +2.000    +1.992    +1.992      0.027 pF 7.79%
+rosario_bie  spine crossings +0.930     +0.864     +0.198    +0.207    +0.187      5.820 pF 3.75%
+rosario_bie  ports           +0.498     +0.424     +0.037    +0.044    +0.034      2.835 pF 8.74%
+rosario_bie  scan            +4.260     +4.252     +0.037    +0.044    +0.034      0.237 pF 11.94%
+rosario_bie  the rest        +0.460     +0.393     +0.065    +0.064    +0.064      10.272 pF 3.40%
+rosario_bie  all endpoints   +0.456     +0.393     +0.037    +0.044    +0.034      21.040 pF 4.06%
+flat         clock           +0.765     +0.614     +0.384    +0.387    +0.387      both levels
+flat         bank reads      +0.399     +0.403     +2.000    +1.992    +1.992      both levels
+flat         spine crossings +0.929     +0.865     +0.196    +0.207    +0.204      both levels
+flat         ports           +0.702     +0.596     +0.037    +0.044    +0.034      both levels
+flat         scan            +4.260     +4.252     +0.037    +0.044    +0.034      both levels
+flat         the rest        +0.430     +0.350     +0.065    +0.064    +0.064      both levels
+flat         all endpoints   +0.399     +0.350     +0.037    +0.044    +0.034      both levels
+============ =============== ========== ========== ========= ========= =========== ===============
 
-Setup loses up to 0.132 ns (the 125 MHz top's spine crossings, +0.819 to
-+0.687 ns) and 0.075 ns in the grade partition (+0.222 to +0.147 ns). Hold
-at an endpoint under 0.2 ns lost at most 0.011 ns (125 MHz partition) and
-0.018 ns (the grade flat, a scan enable in shift mode at the slow corner,
-+0.185 to +0.167 ns); the grade's worst flat hold, from the ``scan_en``
-port to a scan enable pin in shift mode, went from +0.033 to +0.028 ns. The fill adds about 1.5% capacitance in a
-partition and 1% at the top, 2.6% on the partition's clock nets and up to
-4.5% on the top's port nets.
+Margins for the fill
+~~~~~~~~~~~~~~~~~~~~
 
-Hold target
-~~~~~~~~~~~
+The ECO stage leaves as margin, before the fill, the slack that the fill
+takes (``flow/common/settings.tcl``). Its setup target is the level's
+largest loss of setup slack rounded up to 10 ps, and it runs the timing
+repair whenever the routed slack is under it. Its hold target, just under 0
+elsewhere, is raised by the largest loss of hold slack at an endpoint whose
+hold slack without the fill is under 0.2 ns, the band that the repair pads,
+with hold timed both ways:
 
-The ECO stage's hold target, just under 0 elsewhere, is raised by the
-largest loss of hold slack that the fill caused at an endpoint whose hold
-slack without it is under 0.2 ns, at each level and flat, in each part
-(``flow/common/settings.tcl``, measured in run r32 on release 1.2's
-layouts): 0.011 ns in the 125 MHz partition, 0.009 ns at its top, 0.008 and
-0.007 ns in the grade. The loss grows with the path: over all endpoints
-under 0.5 ns it reached 0.061 ns, at an output port with 0.312 ns of slack,
-and an ECO target raised by those larger figures took the 125 MHz top's
-hold cells to 2.44% of its cell area, over the 2% limit. The band of 0.2 ns
-holds every endpoint that the repair pads. After the hold repair the ECO
-runs the load repair again, because hold cells had left a partition driver
-at 98% of its load limit through three rounds.
+============= =============== ============== ================= ================
+Level         Setup, 125 MHz  Hold, 125 MHz  Setup, grade      Hold, grade
+============= =============== ============== ================= ================
+rosario_quad  0.19 ns         0.023 ns       0.50 ns           0.027 ns
+rosario_bie   0.39 ns         0.015 ns       0.29 ns           0.017 ns
+============= =============== ============== ================= ================
+
+The setup targets were measured on release 1.3's layouts (run r36), except
+the grade's, which were measured again after a first round: the grade
+partition's repair to a target of 0.38 ns reached +0.379 ns, but on the
+repaired sampler address path (``quad_pin[0]`` to
+``u_sampler.bank_addr[4]``) an ``sg13g2_a22oi_1`` and an ``sg13g2_buf_1``
+drive 0.12 pF each, at slews of 1.6 and 0.74 ns, and the fill took 0.498 ns
+there (run r37). The loss grows with the path: over all endpoints under
+0.5 ns of hold it reached 0.089 ns, and a target raised by the larger
+figures took the 125 MHz top's hold cells to 2.44% of its cell area in
+release 1.2, over the 2% limit. With these targets the hold cells are
+0.73% (partition) and 0.83% (top) of the cell area at 125 MHz and 0.91% and 1.76% in the grade (``make check-routed``). After the hold repair
+the ECO runs the load repair again, because hold cells had left a
+partition driver at 98% of its load limit through three rounds.
 
 Density
 ~~~~~~~
@@ -772,13 +872,11 @@ Density
 ``make density`` runs the kit's density deck on the filled copy of the
 top, which holds the partitions, and ``scripts/density_report.py`` gives
 each global rule's figure and shortfall and fails on a window rule unless
-it is pending. It is a measurement for the chip, not a sign-off check of
-the block: the sign-off configurations keep density off, since no level
-can pass the global rules alone, and the partition is not held to density,
-because TopMetal2 is the top's layer. On the release's layouts (run r33)
-Activ reaches 35.05% (125 MHz) and 35.35% (grade) with the fill, against
-35%, and Metal1 to Metal5 reach 24.8 to 30.7%, against 35%. The 800 µm
-window rules pass on Activ and Metal1 and fail on Metal2 to Metal5 in 16 to
-29 windows each, also without the bank keep-outs and, fewer, with a denser
-fill (run r33). They stay in ``signoff/pending``; the integration notes
-(Fill and density) give the figures and shortfalls for the chip.
+it is pending. The sign-off configurations keep density off, since no
+level can pass the global rules alone, and the partition is not held to
+density, because TopMetal2 is the top's layer. With the block's fill every
+window rule of the deck passes on both parts' copies (run r37), and of the
+global minimums only Metal1's is missed, at 31.81% and 32.06% against 35%,
+a shortfall of 0.25 and 0.23 mm² for the chip. Metal2 to Metal5 reach 38.5
+to 53.8%. The integration notes give the figures by layer (Fill and
+density).

@@ -365,168 +365,119 @@ the chip's straps to the taps against the kit's current limits.
 Fill and density
 ----------------
 
-The block is handed off unfilled: no metal, Activ or GatPoly fill is drawn
-in it, and its rows hold filler cells only (``sg13g2_fill_1`` to ``_8``).
-You draw the fill over the whole chip at once, flat, with the kit's
-filler, which fills the holes of the chip's seal ring; the Fill section of
-the Rosario-BIE floorplan gives the reasons. The sign-off and the hand-off
-views (GDS, LEF, Liberty, SPEF) are those of the unfilled layouts.
+The block comes with its own metal fill. ``rosario_bie_metal_fill.gds``
+holds the fill of Metal1 to Metal5 over the whole block, partitions
+included, on the fill datatype (22) of each layer, in a top cell
+``rosario_bie_metal_fill`` whose origin is the block's origin. Its one
+other shape is the block's outline on ``prBoundary`` with the boundary
+datatype (189/4), as in the block's GDS. The block's GDS and every other
+view stay unfilled, and the sign-off judged them so.
+
+**Merging.** Place ``rosario_bie_metal_fill`` at exactly the placement of
+``rosario_bie``, and flatten it by one level into the cell that places the
+block, so that its small fill cells sit in that cell. The kit's density
+deck works on the hierarchy, and with the fill as one cell over the whole
+block it took over ten times as long on a layer. Then run the kit's filler
+over the chip. It draws Activ, GatPoly, TopMetal1 and TopMetal2 over the
+block and every layer elsewhere, and keeps its spacing from the fill
+already drawn: over the block it added 1,674 µm² on Metal1 and 85 µm² on
+Metal2 to Metal5 together (125 MHz, run r37). Draw no other metal fill over
+the block.
+
+**What the fill holds.** Squares 2.42 µm wide, then 1 µm squares in what
+is left, 0.42 µm apart on Metal2 to Metal5, and 3.5 and 1 µm squares
+1.5 µm apart on Metal1. Every square keeps 0.42 µm from the layer's drawn
+and pin shapes, 1.0 µm from TRANS, clear of the no-fill (datatype 23) and
+slit (24) shapes and of the metal-fill exclusion layer (160/0), and
+0.42 µm inside the block's outline, so your fill outside the block keeps
+its spacing. The kit's fill tables and its extra fill rules (width,
+spacing, distance to TRANS) pass on the filled copy of the top (``make
+check-fill-rules``).
 
 **Keep-outs.** Each of the 18 banks carries the kit's no-fill layers on
-Metal1 to Metal4 (datatype 23 of each) over its outline: four in each
-partition's cell and two in the top's. Keep them, and keep your fill out of
-them; fill above the banks, on Metal5 to TopMetal2, is allowed. The block
+Metal1 to Metal4 over its outline: four in each partition's cell and two in
+the top's. Keep them, and keep your fill out of them; the block's fill
+does. Fill above the banks, on Metal5 to TopMetal2, is allowed. The block
 asks for no other keep-out.
 
-**The representative fill.** The project drew the fill that your filler
-will draw on a scratch copy of the top's GDS with a seal-layer ring around
-the die (``make fill``; Activ and GatPoly in 3 x 2 tiles, since the
-filler's Activ step over the whole die needs more than 40 GB), and checked
-that no fill shape lies inside a bank on Metal1 to Metal4. The timing and
-density figures below come from that copy, in run r33 (commit 2374870).
+**Windows.** The kit's deck steps its 800 µm windows by 400 µm from the
+chip's corner, so where a window falls on the block depends on where you
+place it. The project checked every 800 µm window over the block, stepped
+by 100 µm, with the block's metal and its fill only (``make
+check-windows``): every window of Metal1 to Metal5 lies between 25 and
+75% in both parts. The lowest windows, in %:
 
-**Density.** The kit's density deck on the filled copy of the top, both
-parts. Figures are drawn plus fill, in % of the die (7,979,688 µm²); a
-shortfall is the area of the layer that the chip must add elsewhere to meet
-a global minimum. 125 MHz part:
+====== ============= ==============
+Layer  125 MHz       133 MHz grade
+====== ============= ==============
+Metal1 27.93         28.87
+Metal2 28.05         27.47
+Metal3 26.22         25.75
+Metal4 35.65         34.61
+Metal5 31.78         33.92
+====== ============= ==============
 
-======= ============== ======= ====== ====== ====== ======================== ===============
-Rule    Layer          Limit   Drawn  Fill   Figure Verdict                  Shortfall (um2)
-======= ============== ======= ====== ====== ====== ======================== ===============
-AFil.g  Activ          min 35% 31.84% 3.21%  35.05% met                      -
-AFil.g1 Activ          max 55% 31.84% 3.21%  35.05% met                      -
-GFil.g  GatPoly        min 15% 21.10% 1.94%  23.04% met                      -
-M1.j    Metal1         min 35% 28.15% 2.30%  30.45% missed                   363,076
-M2.j    Metal2         min 35% 18.26% 8.41%  26.67% missed                   664,708
-M3.j    Metal3         min 35% 20.90% 6.18%  27.08% missed                   631,991
-M4.j    Metal4         min 35% 22.07% 6.82%  28.89% missed                   487,559
-M5.j    Metal5         min 35% 13.27% 11.49% 24.76% missed                   817,120
-M1.k    Metal1         max 60% 28.15% 2.30%  30.45% met                      -
-M2.k    Metal2         max 60% 18.26% 8.41%  26.67% met                      -
-M3.k    Metal3         max 60% 20.90% 6.18%  27.08% met                      -
-M4.k    Metal4         max 60% 22.07% 6.82%  28.89% met                      -
-M5.k    Metal5         max 60% 13.27% 11.49% 24.76% met                      -
-TM1.c   TopMetal1      min 25% 25.65% 9.45%  35.10% met                      -
-TM1.d   TopMetal1      max 70% 25.65% 9.45%  35.10% met                      -
-TM2.c   TopMetal2      min 25% 25.45% 12.10% 37.55% met                      -
-TM2.d   TopMetal2      max 70% 25.45% 12.10% 37.55% met                      -
-AFil.g2 800 um windows ..      ..     ..     ..     passed                   -
-AFil.g3 800 um windows ..      ..     ..     ..     passed                   -
-M1Fil.h 800 um windows ..      ..     ..     ..     passed                   -
-M2Fil.h 800 um windows ..      ..     ..     ..     27 windows fail, pending -
-M3Fil.h 800 um windows ..      ..     ..     ..     24 windows fail, pending -
-M4Fil.h 800 um windows ..      ..     ..     ..     18 windows fail, pending -
-M5Fil.h 800 um windows ..      ..     ..     ..     28 windows fail, pending -
-M1Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M2Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M3Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M4Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M5Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-======= ============== ======= ====== ====== ====== ======================== ===============
+Metal3 has the least margin, about 1 point, over the spine. Windows that
+reach past the block's outline also hold your metal, and are yours to
+check with the kit's deck after your fill. The kit's density deck on the
+filled copy of the top passes every window rule in both parts (run r37).
 
-133 MHz grade:
+**Global density.** The kit's deck on the filled copy of the top, with the
+block's fill and the kit's filler on the metal layers after it, in % of
+the die (7,979,688 µm²), drawn plus fill (run r37). A shortfall is the
+area of the layer that the chip must add elsewhere to meet a global
+minimum.
 
-======= ============== ======= ====== ====== ====== ======================== ===============
-Rule    Layer          Limit   Drawn  Fill   Figure Verdict                  Shortfall (um2)
-======= ============== ======= ====== ====== ====== ======================== ===============
-AFil.g  Activ          min 35% 31.59% 3.76%  35.35% met                      -
-AFil.g1 Activ          max 55% 31.59% 3.76%  35.35% met                      -
-GFil.g  GatPoly        min 15% 20.49% 2.28%  22.77% met                      -
-M1.j    Metal1         min 35% 28.35% 2.30%  30.65% missed                   347,116
-M2.j    Metal2         min 35% 18.53% 7.95%  26.48% missed                   679,869
-M3.j    Metal3         min 35% 21.52% 5.63%  27.15% missed                   626,405
-M4.j    Metal4         min 35% 22.40% 6.79%  29.19% missed                   463,620
-M5.j    Metal5         min 35% 12.94% 11.86% 24.80% missed                   813,928
-M1.k    Metal1         max 60% 28.35% 2.30%  30.65% met                      -
-M2.k    Metal2         max 60% 18.53% 7.95%  26.48% met                      -
-M3.k    Metal3         max 60% 21.52% 5.63%  27.15% met                      -
-M4.k    Metal4         max 60% 22.40% 6.79%  29.19% met                      -
-M5.k    Metal5         max 60% 12.94% 11.86% 24.80% met                      -
-TM1.c   TopMetal1      min 25% 25.61% 9.48%  35.09% met                      -
-TM1.d   TopMetal1      max 70% 25.61% 9.48%  35.09% met                      -
-TM2.c   TopMetal2      min 25% 25.45% 12.10% 37.55% met                      -
-TM2.d   TopMetal2      max 70% 25.45% 12.10% 37.55% met                      -
-AFil.g2 800 um windows ..      ..     ..     ..     passed                   -
-AFil.g3 800 um windows ..      ..     ..     ..     passed                   -
-M1Fil.h 800 um windows ..      ..     ..     ..     passed                   -
-M2Fil.h 800 um windows ..      ..     ..     ..     29 windows fail, pending -
-M3Fil.h 800 um windows ..      ..     ..     ..     22 windows fail, pending -
-M4Fil.h 800 um windows ..      ..     ..     ..     16 windows fail, pending -
-M5Fil.h 800 um windows ..      ..     ..     ..     29 windows fail, pending -
-M1Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M2Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M3Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M4Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-M5Fil.k 800 um windows ..      ..     ..     ..     passed                   -
-======= ============== ======= ====== ====== ====== ======================== ===============
+========= ====== ======= =============== ====== ===============
+Layer     Limit  125 MHz Shortfall (µm²) Grade  Shortfall (µm²)
+========= ====== ======= =============== ====== ===============
+Metal1    35-60% 31.81%  254,552         32.06% 234,597
+Metal2    35-60% 39.12%  \-              38.52% \-
+Metal3    35-60% 40.08%  \-              39.32% \-
+Metal4    35-60% 46.21%  \-              46.00% \-
+Metal5    35-60% 53.45%  \-              53.75% \-
+TopMetal1 25-70% 35.15%  \-              35.00% \-
+TopMetal2 25-70% 37.55%  \-              37.55% \-
+========= ====== ======= =============== ====== ===============
 
-Activ, GatPoly and TopMetal1 and TopMetal2 meet their global limits with
-the fill, Activ only just (35.05% and 35.35% against 35%). Metal1 to Metal5
-stay 4.3 to 10.2 points under their 35% global minimum: 2.96 mm² of metal
-in all in the 125 MHz part and 2.93 mm² in the grade, to be made up by the
-chip outside the block. Four window rules fail: on Metal2 to Metal5, 16 to
-29 of the 800 µm windows, stepped by 400 µm, stay under 25% with the fill.
-Three attempts were measured in run r33: the kit's filler, as above; the
-same filler without the bank keep-outs, which left the same windows under
-25%, so the keep-outs are not the cause; and a denser fill of the
-project's own, 2 µm squares on a 2.6 µm pitch, 0.6 µm from each layer's
-metal, which still left 14, 11, 4 and 6 windows under 25% on Metal2 to
-Metal5 (125 MHz). The block's own Metal2 to Metal5 cover 13 to 22% of the
-die.
+Metal2 to Metal5 now meet the global minimum over the block, and only
+Metal1 falls short, by 0.25 and 0.23 mm², which the chip must make up
+outside the block. Activ and GatPoly fill stay yours: in release 1.3 the
+kit's filler brought Activ to 35.05% and 35.35% against 35% and GatPoly
+to 23.04% and 22.77% (run r33), and 1.4 changes only the ECO's few cells
+there. Every window rule of the deck passes on both parts' copies, Activ
+and Metal1 to Metal5, minimum and maximum.
 
-``make density-windows`` measures, in each window that the deck flags, the
-block's own metal, the fill and the banks (run r35, 125 MHz; the grade
-medians of own metal and fill are within 1.2 points of these). The failing windows lie in the middle of the
-die, over the spine and the logic of the partitions beside it; every
-window along the die's west and east edges, over the banks, passes.
-Medians, in % of an 800 µm window:
-
-======= ======= ============== ============= ============== ============= ===========
-Layer   Failing Own metal      Fill          Banks          Own metal     Fill
-        windows (failing)      (failing)     (failing)      (all windows) (all)
-======= ======= ============== ============= ============== ============= ===========
-Metal2  27      15.9           5.0           22.9           17.3          4.9
-Metal3  24      17.5           3.2           17.5           19.4          2.2
-Metal4  18      17.5           4.1           10.8           21.3          3.8
-Metal5  28      11.4           7.1           23.2           13.3          7.5
-======= ======= ============== ============= ============== ============= ===========
-
-The kit's filler adds about as little in the failing windows as anywhere
-else, 2 to 8% on these layers, since its cells need gaps larger than the
-routing of the logic leaves; the windows that fail are those whose own
-metal is lowest, the windows that pass are carried by the banks' and the
-denser logic's own metal. These rules stay open for the block (``signoff/pending``): the chip
-must bring these windows to 25% with fill shapes smaller or closer than
-these, or with metal of its own over the block, and check the result with
-the kit's density deck. This is a measurement for the chip, not a
-sign-off check of the block; the sign-off configurations keep density off,
-and the partition alone is not held to density, since TopMetal2 is the
-top's layer.
-
-**Timing with fill.** The project carried the representative fill into
-scratch copies of both levels' final databases, tied to ground because
-the extractor does not model floating fill, extracted them (each partition
-copy with the fill over it) and timed both levels and the chip flat in all
-four modes at the slow and fast corners (``make fill-timing``). Every
-setup and hold slack stays non-negative. The worst figures with the fill:
+**Timing with fill.** The project carried the filled copy's fill into
+scratch copies of both levels' final databases, tied to ground, since the
+extractor does not model floating fill, extracted them (each partition copy
+with the fill over it) and timed both levels and the chip flat in all four
+modes at the slow and fast corners (``make fill-timing``). Setup was timed
+with the fill tied to ground and hold also with the fill on the clock nets
+only, and the worse counts. Every setup and hold slack stays
+non-negative. The ECO left the setup and hold that the fill takes as
+margin (Fill in the Rosario-BIE floorplan). The worst figures with the fill:
 
 =========================== ================== ==================
 Figure (flat, with fill)    125 MHz            133 MHz
 =========================== ================== ==================
-Setup, slow corner          +0.286 ns          +0.147 ns
-Hold, fast corner           +0.060 ns          +0.028 ns
-Largest hold loss at an     0.011 ns           0.018 ns
+Setup, slow corner          +0.520 ns          +0.350 ns
+Hold, fast corner, the      +0.075 ns          +0.034 ns
+worse of the two ways
+Largest setup loss, by      0.187 and 0.369 ns 0.194 and 0.119 ns
+level (partition, top)
+Largest hold loss at an     0.023 ns           0.027 ns
 endpoint under 0.2 ns
-Capacitance added,          1.54% and 0.95%    1.53% and 1.01%
+Capacitance added,          9.1% and 4.3%      8.7% and 4.1%
 partition and top
 =========================== ================== ==================
 
-The ECO's hold target was raised by the hold that the fill takes, so the
-block leaves that margin before the fill. The SPEF of each corner with the
-representative fill is in the hand-off (``spef_representative_fill/``),
-named as such: one for the top and one for each partition copy. Use it to
-see what your fill will cost; extract the chip again with your own fill
-and time it flat in all four modes before tape-out.
+These figures are those of run r37, the working build of 1.4's sources.
+
+The SPEF of each corner with the fill is in the hand-off
+(``spef_with_fill/``): one for the top and one for each partition copy. Use
+it to see what your fill will cost, and extract the chip again with your
+own fill and time it flat in all four modes before tape-out.
 
 Antenna
 -------
@@ -612,11 +563,15 @@ SDC                         ``rosario_bie_<mode>.sdc`` and
 Scan chains                 ``rosario_bie_scan_chains.txt``, every chain in shift
                             order from its ``scan_in`` to its ``scan_out`` port,
                             through the partitions
-SPEF with the               ``rosario_bie_<corner>_representative_fill.spef`` and
-representative fill         ``rosario_quad_<copy>_<corner>_representative_fill.spef``
+Metal fill                  ``rosario_bie_metal_fill.gds``, the block's own fill
+                            on Metal1 to Metal5, to be merged over the block
+                            (section Fill and density)
+SPEF with the fill          ``rosario_bie_<corner>_with_fill.spef`` and
+                            ``rosario_quad_<copy>_<corner>_with_fill.spef``
                             for each partition copy (``u_quad_sw`` and the
-                            others), extracted with the representative fill
-                            tied to ground; not a sign-off view
+                            others), extracted with the block's fill and the
+                            kit's filler over it tied to ground; not a
+                            sign-off view
 Checksums                   ``SHA256SUMS``, the sha256 of every other file
 =========================== ========================================================
 

@@ -73,6 +73,12 @@ r33  2374870     chip 133,     flat       +0.147   0.000    +0.028   \-       \-
                  fill
 r34  68a4590     all four      release    as r33   as r33   as r33   0        0     as r33     ``r34_release``
 r35  34fc79a     all four      release    as r33   as r33   as r33   0        0     as r33     ``r35_release``
+r36  34fc79a     chip, fill    flat       +0.259   0.000    +0.060   \-       \-    \-         ``r36_block_fill_on_1.3``
+r36  34fc79a     chip 133,     flat       -0.150   \-       +0.031   \-       \-    \-         ``r36_block_fill_on_1.3``
+                 fill
+r37  072fa14     chip, fill    flat       +0.520   0.000    +0.075   \-       \-    \-         ``r37_fill_margins``
+r37  072fa14     chip 133,     flat       +0.350   0.000    +0.034   \-       \-    \-         ``r37_fill_margins``
+                 fill
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
@@ -80,7 +86,10 @@ placement are expected. The flat and sign-off rows give setup at the slow
 corner and hold at the fast corner over all four modes, on extracted wires;
 their DRC column is that of the router's checker on the layout they read.
 Rows marked fill are the timing with the representative fill tied to
-ground (``make fill-timing``), on scratch copies of the final databases.
+ground (``make fill-timing``), on scratch copies of the final databases;
+from r36 on that fill is the block's own metal fill with the kit's filler
+after it, and hold is the worse of the fill tied to ground and the fill on
+the clock nets only.
 r14 and r15 ran the committed sources of 0777e2a with the flow changes that
 1c697e3 then committed.
 
