@@ -400,7 +400,7 @@ $(FILL)/metal_fill.stamp: FORCE
 	@cat $(FILL)/metal_fill.txt
 
 fill: metal-fill $(FILL)/fill.stamp
-$(FILL)/fill.stamp: FORCE
+$(FILL)/fill.stamp: $(FILL)/metal_fill.stamp FORCE
 	$(call flow_stage,$@,$(TOP)/final.gds $(METAL_FILL) scripts/representative_fill.py,$(FILL)/top_filled.gds,fill,$(FILL)/fill.log,$(PYTHON_EXE) scripts/representative_fill.py $(TOP)/final.gds $(FILL)/top_filled.gds --block-fill $(METAL_FILL) --activ-tiles $(FILL_TILES) --parallel $(FILL_PARALLEL) --report $(FILL)/coverage.txt)
 	@cat $(FILL)/coverage.txt
 
@@ -534,7 +534,8 @@ SIGNOFF_CHECKS := check-floorplan check-clocks check-flow check-routed check-mar
 signoff: final-quad final-top views-top
 	@failed=""; mkdir -p $(FILL); \
 	echo "signoff: fill-checks beside the levels, log in $(FILL)/checks.log"; \
-	( $(MAKE) --no-print-directory -j 3 fill-checks FILL_PARALLEL=1 > $(FILL)/checks.log 2>&1; echo $$? > $(FILL)/checks.rc ) & \
+	( $(MAKE) --no-print-directory fill parasitics FILL_PARALLEL=1 > $(FILL)/checks.log 2>&1 \
+	    && $(MAKE) --no-print-directory -j 3 fill-checks >> $(FILL)/checks.log 2>&1; echo $$? > $(FILL)/checks.rc ) & \
 	fill_lane=$$!; \
 	for level in rosario_quad rosario_bie; do \
 	  echo "signoff: $$level"; \
