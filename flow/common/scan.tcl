@@ -337,6 +337,31 @@ proc stitch_partition {chain_file} {
   write_chain_file $chain_file $lengths
 }
 
+# Keep a synchronizer's first stage off the flop before a clock change, where a lockup latch would be its second load
+# Items are {inst x y ?root?}, clk where the root is left out, and the segment always ends on a clk flop. A first stage
+# there trades places with the nearest earlier flop of its clock that is not one.
+proc first_stages_off_lockups {items} {
+  global sync_first_stage
+  set roots [lmap item $items {expr {[llength $item] > 3 ? [lindex $item 3] : "clk"}}]
+  lappend roots clk
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    set item [lindex $items $i]
+    set root [lindex $roots $i]
+    if {$root eq [lindex $roots [expr {$i + 1}]] || ![regexp $sync_first_stage [[lindex $item 0] getName]]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $roots $j] eq $root} {incr j -1} {
+      set other [lindex $items $j]
+      if {![regexp $sync_first_stage [[lindex $other 0] getName]]} {
+        set items [lreplace [lreplace $items $j $j $item] $i $i $other]
+        puts "scan: [[lindex $item 0] getName] moved off the flop before a lockup latch"
+        break
+      }
+    }
+  }
+  return $items
+}
+
 # Stitch the top's chains through the partitions and the spine
 # Other clocks' flops come first in a segment, with a lockup latch at each clock change, and the segment ends on the clk flop nearest its scan_out pin.
 proc stitch_top {chain_file partitions} {
@@ -446,7 +471,7 @@ proc stitch_top {chain_file partitions} {
     lassign [lindex $segments $chain] part band
     set previous ""
     set latches 0
-    foreach item [concat $part $band] {
+    foreach item [first_stages_off_lockups [concat $part $band]] {
       set flop [lindex $item 0]
       set root [expr {[llength $item] > 3 ? [lindex $item 3] : "clk"}]
       if {$previous ne "" && $root ne [lindex $previous 1]} {
