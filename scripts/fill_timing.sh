@@ -121,7 +121,7 @@ for copy in top $copies; do
     run "$dir/spef_mix_$corner.log" "$PYTHON" scripts/spef_mix.py $level \
       "$SOURCE/$level/parasitics/${level}_$corner.spef" "$OUT/$copy/$level/parasitics/${level}_$corner.spef" \
       "$dir/parasitics/${level}_$corner.spef" || exit 1
-    test "$copy" = top || ln -sf "$dir/parasitics/${level}_$corner.spef" "$OUT/clock_only/spef/${copy}_$corner.spef"
+    test "$copy" = top || ln -sf "$(realpath "$dir/parasitics/${level}_$corner.spef")" "$OUT/clock_only/spef/${copy}_$corner.spef"
   done
 done
 ln -sfn "$(realpath "$SOURCE/rosario_quad")" "$OUT/clock_only/top/rosario_quad"
