@@ -442,11 +442,12 @@ TopMetal2 25-70% 37.55%  \-              37.55% \-
 
 Metal2 to Metal5 now meet the global minimum over the block, and only
 Metal1 falls short, by 0.25 and 0.23 mm², which the chip must make up
-outside the block. Activ and GatPoly fill stay yours: in release 1.3 the
-kit's filler brought Activ to 35.05% and 35.35% against 35% and GatPoly
-to 23.04% and 22.77% (run r33), and 1.4 changes only the ECO's few cells
-there. Every window rule of the deck passes on both parts' copies, Activ
-and Metal1 to Metal5, minimum and maximum.
+outside the block. Activ and GatPoly fill stay yours: on the full copies
+of run r38, with the kit's filler drawing them, Activ reached 35.06% and
+35.38% against 35% and GatPoly 23.04% and 22.75%, and the metal figures
+there equal these within 0.02 points. Every window rule of the deck passes
+on both parts' copies, Activ and Metal1 to Metal5, minimum and maximum
+(runs r37 and r38).
 
 **Timing with fill.** The project carried the filled copy's fill into
 scratch copies of both levels' final databases, tied to ground, since the
