@@ -79,6 +79,8 @@ r36  34fc79a     chip 133,     flat       -0.150   \-       +0.031   \-       \-
 r37  072fa14     chip, fill    flat       +0.520   0.000    +0.075   \-       \-    \-         ``r37_fill_margins``
 r37  072fa14     chip 133,     flat       +0.350   0.000    +0.034   \-       \-    \-         ``r37_fill_margins``
                  fill
+r38  5d76484     quad, both    sign-off   pass     \-       pass     0        0     \-         ``r38_trial_record``
+r38  5d76484     rosario_bie   sign-off   fail     \-       \-       \-       \-    \-         ``r38_trial_record``
 ==== =========== ============= ========== ======== ======== ======== ======== ===== ========== =========================
 
 Hold is not repaired before the clock tree, so its negative figures at
