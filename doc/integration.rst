@@ -206,9 +206,9 @@ Reset          Minimum length   What a reset of this domain alone does
 ``rst_n``      8 ``clk``        Clears the engine, the queues, the registers
                cycles           and the BIST state, sets reference-invalid
                                 and drops ``pix_ready`` and ``res_valid``.
-                                An APB access started during the reset ends
-                                with ``apb_slverr``, and so does one in
-                                flight unless the core had answered it. The
+                                APB accesses during and around the reset
+                                end as the Rosario-BIE interface gives
+                                (section APB). The
                                 bank contents are kept, except for the
                                 reference store words that a store write in
                                 flight can change.

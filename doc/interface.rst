@@ -57,8 +57,9 @@ starts. Words accepted after an image has ended and before the next
 
 ``pix_ready`` is low while ``rst_n`` is low or its synchronizer has not yet
 released, while an image is being inspected, while BIST runs, and while the
-reference-invalid status is set. ``pix_data`` and ``pix_mold`` may change
-freely while ``pix_valid`` is low.
+reference-invalid status is set. ``pix_sof``, ``pix_data`` and ``pix_mold``
+may change freely while ``pix_valid`` is low, and ``pix_valid`` may fall
+before its word is accepted.
 
 Result output
 ~~~~~~~~~~~~~
@@ -87,8 +88,16 @@ to the cycle in which ``apb_ready`` is high, both included:
 ================================================= ===========================
 Access                                            ``apb_clk`` cycles
 ================================================= ===========================
-Started while the core is in reset                2
-Register, answered by the core                    6 or 7, never fewer than 6
+Started while the core is in reset                2, or 3 to 4 where ``rst_n``
+                                                  fell within the two
+                                                  ``apb_clk`` edges before
+                                                  the setup phase ended;
+                                                  after an APB reset see
+                                                  below
+Register, answered by the core                    6 after two or more idle
+                                                  cycles, 6 or 7 after one,
+                                                  7 or 8 back to back, never
+                                                  fewer than 6
 Store, answered by the core                       More than a register, and
                                                   more again behind the
                                                   engine's reads
@@ -106,29 +115,43 @@ synchronizer stages, and the next edge sets ``apb_ready``. With ``clk`` at
 edge after the launch edge, which gives 1 + 2 + 3 = 6 cycles. For other
 periods a register access takes at least 5 + floor(3 T\ :sub:`clk` /
 T\ :sub:`apb`) cycles. A
-synchronizer that resolves late adds a cycle, and so does an access that
-starts while the acknowledge of the one before is still falling, because the
-slave takes a new access only after it has seen the acknowledge low.
+synchronizer that resolves late adds a cycle. An access that starts while
+the acknowledge of the one before is still falling adds up to two cycles:
+the slave drops the request with ``apb_ready``, the receiver drops the
+acknowledge three ``clk`` edges later, and the slave launches a new access
+only once two ``apb_clk`` stages show the acknowledge low.
 
 ``apb_slverr`` is high with ``apb_ready`` when:
 
 * the core is in reset when the access starts, or enters reset during it
   (the core's reset reaches the APB side through a synchronizer, so an access
-  whose setup phase falls on the first or second ``apb_clk`` edge after the
-  core's reset ends still gets the error);
+  whose setup phase ends on the first or second ``apb_clk`` edge after the
+  core leaves reset, two ``clk`` edges after ``rst_n`` rises, still gets the
+  error, and one whose setup phase ends on the first or second edge after
+  ``rst_n`` falls is launched, cut and writes nothing);
 * the address is not mapped (0x201C to 0x3FFF);
-* the access is to the store (0x0000 to 0x1FFF) while BIST runs.
+* the access is to the store (0x0000 to 0x1FFF) while BIST runs, not while
+  a BIST start waits for the engine.
 
 An access that ends with an error reads zero, and writes nothing unless the
 core had already completed it before a core reset cut it. Unused register
 bits read as zero, and a write to a read-only field is ignored without
-error. An access that starts in the first ``apb_clk`` cycle after
-``apb_rst_n`` is released completes normally, unless the core's reset has
-ended within the two ``apb_clk`` edges before it, in which case the error
-rule for a core reset applies.
+error.
+
+After ``apb_rst_n`` is released the slave decides no access before the fifth
+``apb_clk`` edge, when its own reset synchronizer and its copy of the core's
+reset have settled. An access that starts earlier waits for that edge and is
+then refused or launched as one whose setup phase ends there, whatever
+``rst_n`` was when it started: refused with ``apb_slverr`` after 5 cycles in
+all where the slave still sees the core in reset, and otherwise launched, a
+register access then ending within 11 cycles and a write landing whole. If
+the APB reset cut an access in flight, the next access also waits for that
+access's acknowledge to fall.
 
 ``apb_irq`` is high while ``STATUS.image_done`` and ``CONTROL.irq_enable``
-are both set. It is synchronized into ``apb_clk``.
+are both set. It is synchronized into ``apb_clk``, whose reset clears the
+synchronizer, so ``apb_irq`` is low during an APB reset and until the fourth
+``apb_clk`` edge after ``apb_rst_n`` rises.
 
 Address map
 ~~~~~~~~~~~
@@ -142,7 +165,7 @@ Address         Name           Contents
 0x2008          STATUS         Read, write 1 to clear
 0x200C          RING_WINDOW    Read and write
 0x2010          IMAGE_COUNT    Read-only
-0x2014          LAST_END       Read-only, the last end word sent
+0x2014          LAST_END       Read-only, the last end word queued
 0x2018          PARAMETERS     Read-only
 =============== ============== ===========================================
 
@@ -153,19 +176,28 @@ Registers
 Register    Bits   Field          Reset Meaning
 =========== ====== ============== ===== ====================================
 CONTROL     0      irq_enable     0     Drives ``apb_irq`` from image_done
-STATUS      0      busy           0     An image is loading or inspected
+STATUS      0      busy           0     An image is loading or inspected;
+                                        clears as its end word enters the
+                                        queue
 STATUS      1      ref_invalid    1     Set by ``rst_n`` and by BIST;
                                         write 1 to clear
-STATUS      2      bist_active    0     BIST runs
+STATUS      2      bist_active    0     BIST runs; 0 while a start waits
+                                        for the engine
 STATUS      3      image_done     0     Set when an end word enters the
                                         queue; write 1 to clear
 RING_WINDOW 6:0    first          1     First ring inspected
 RING_WINDOW 14:8   last           126   Last ring inspected
-IMAGE_COUNT 15:0   count          0     Images finished, wraps
-LAST_END    31:0   word           0     Copy of the last end word
+IMAGE_COUNT 15:0   count          0     Images finished, counted as the
+                                        end word enters the queue; wraps
+LAST_END    31:0   word           0     Copy of the last end word, loaded
+                                        as it enters the queue
 PARAMETERS  3:0    harmonics      H     NUM_HARMONICS
 PARAMETERS  11:8   runs           8     K
 =========== ====== ============== ===== ====================================
+
+``busy``, ``image_done``, ``IMAGE_COUNT`` and ``LAST_END`` change in the
+cycle in which the end word enters the result queue, also while
+``res_ready`` holds it there.
 
 The ring window is sampled when an image's first word is accepted. The
 engine inspects rings ``max(first, 1)`` to ``min(last, 126)``. When that is
@@ -179,9 +211,12 @@ Case                                            Outcome
 =============================================== ============================
 Engine read and APB access to the store in one  The engine reads first; the
 cycle                                           APB access waits
-APB write to an entry the running image uses    Takes effect before or
-                                                after the engine's read;
-                                                the order is free
+APB write to an entry the running image uses    Takes effect in the image
+                                                if it lands before the
+                                                engine reads the ring's
+                                                entry, in the window given
+                                                in the specification,
+                                                Passes and throughput
 APB clears image_done in the cycle an end word  image_done stays set
 enters the queue
 APB clears ref_invalid in the cycle BIST starts ref_invalid stays set
@@ -189,12 +224,16 @@ or while BIST runs
 ``rst_n`` during an APB access                  ``apb_slverr``, or a normal
                                                 end where the core had
                                                 answered before the reset;
-                                                a write is done whole or
-                                                not at all
+                                                a register write is done
+                                                whole or not at all; for a
+                                                store write see the
+                                                specification, Core reset
+                                                and the store contents
 ``apb_rst_n`` during an access after its setup  The access completes in the
 phase                                           core or not; never partly
 BIST start while an image loads or is inspected BIST waits until the engine
-                                                is idle
+                                                is idle (specification,
+                                                Memory BIST)
 ``pix_sof`` during BIST                         Not accepted: ``pix_ready``
                                                 is low
 =============================================== ============================

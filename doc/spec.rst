@@ -295,9 +295,11 @@ is 142 cycles. Between passes of consecutive rings the combiner has a whole
 pass to return the coefficients, and each partition keeps two coefficient
 slots, selected by ring parity.
 
-Before the first pass the sequencer reads the mold's harmonic numbers, and
-before each subtraction pass the ring's reference entry, which it holds on
-``ref_entry`` for the pass.
+Before the first pass the sequencer reads the mold's harmonic numbers. It
+reads ring r's reference entry after S(r-1) has started (the first ring's as
+the passes begin) and before S(r) starts, and holds it on ``ref_entry`` for
+the pass; an APB write to the entry takes effect in the image only if it
+lands before that read.
 
 The coefficient loop is a fixed pipeline: the partition's accumulator, its
 output register, the top's input register, the four-way sum, the scale and
@@ -393,10 +395,9 @@ Reset          Min. length What a reset of this domain alone does
 ============== =========== ================================================
 ``rst_n``      8 ``clk``   Clears the engine, the queues, the registers and
                            BIST state, sets reference-invalid, drops
-                           ``pix_ready`` and ``res_valid``. An APB access
-                           started during the reset ends with
-                           ``apb_slverr``, and one in flight as well unless
-                           the core had answered it. Bank contents are
+                           ``pix_ready`` and ``res_valid``. APB accesses
+                           during and around the reset end as the
+                           interface gives (section APB). Bank contents are
                            kept, except for the reference store words
                            that a store write in flight can change.
 ``apb_rst_n``  4           Clears the APB handshake. An access cut after its
@@ -453,9 +454,13 @@ drives its banks' BIST ports, compares every read with the expected word and
 keeps a sticky fail bit per bank. Every bank port stays idle for one cycle
 before and after ``A_BIST_EN`` changes; an assertion checks this rule.
 
-BIST is started and read through the TAP. It starts only when the engine is
-idle, holds ``pix_ready`` low while it runs, sets reference-invalid, and
-makes any APB access to the store end with ``apb_slverr``. Fail bit i
+BIST is started and read through the TAP. A start waits until the engine is
+idle, which it is once the image's end word has entered the result queue,
+also while ``res_ready`` holds it there. While a start waits,
+``STATUS.bist_active`` reads 0, ``STATUS.ref_invalid`` keeps its value and
+store accesses are answered normally. When the run starts, BIST holds
+``pix_ready`` low while it runs, sets reference-invalid, and makes any APB
+access to the store end with ``apb_slverr``. Fail bit i
 belongs to bank i of the partition ``i / 4`` (q0 first) for i from 0 to 15,
 and to reference bank ``i - 16`` for 16 and 17.
 
