@@ -428,6 +428,11 @@ top 108   ``seq_start_pin`` of the NE partition never  of a reset, which lasts a
           reset                                        its reader is held in reset meanwhile.
 quad 94   ``run_end`` never reset                      Read only together with ``run_valid``, which is
                                                        low during reset.
+quad 5    bit 1 of ``product_x`` stuck at 1 at the     Setting a bit that is 0 adds 2 with no carry,
+          input of ``product_x - 8192`` in the         and subtracting 8192 leaves bits 12:0 as they
+          sampler's ``point_x`` (all draw, run r39)    are, so only bit 1 of ``point_x`` changes; the
+                                                       sampler reads bits 20:8 only. Not proved by the
+                                                       command's equivalence step.
 top 96    ``capture_due`` stuck at 1 in the enable of  The bank's capture registers load on every
           one capture gate (NW partition)              edge. Every word that the interpolator or the
                                                        BIST compare takes follows a read of it with no
