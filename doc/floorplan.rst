@@ -692,6 +692,10 @@ Metal4 35.65       34.61
 Metal5 31.78       33.92
 ====== =========== =============
 
+These are run r37's figures. In run r39, the record of 1.4's sources, where
+the scan fix had changed the 125 MHz top's layout, its Metal2 to Metal5 read 28.21,
+26.52, 35.78 and 31.75; the grade's are unchanged.
+
 The thinnest windows lie over the spine and the partitions' logic beside
 it, where the block's own metal is lowest. Metal3 has the least margin,
 about 1 point. Windows that reach past the block's outline also hold the

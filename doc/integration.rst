@@ -411,43 +411,43 @@ check-windows``): every window of Metal1 to Metal5 lies between 25 and
 Layer  125 MHz       133 MHz grade
 ====== ============= ==============
 Metal1 27.93         28.87
-Metal2 28.05         27.47
-Metal3 26.22         25.75
-Metal4 35.65         34.61
-Metal5 31.78         33.92
+Metal2 28.21         27.47
+Metal3 26.52         25.75
+Metal4 35.78         34.61
+Metal5 31.75         33.92
 ====== ============= ==============
 
 Metal3 has the least margin, about 1 point, over the spine. Windows that
 reach past the block's outline also hold your metal, and are yours to
 check with the kit's deck after your fill. The kit's density deck on the
-filled copy of the top passes every window rule in both parts (run r37).
+filled copy of the top passes every window rule in both parts. These are
+the figures of run r39, the record of 1.4's sources.
 
 **Global density.** The kit's deck on the filled copy of the top, with the
 block's fill and the kit's filler on the metal layers after it, in % of
-the die (7,979,688 µm²), drawn plus fill (run r37). A shortfall is the
+the die (7,979,688 µm²), drawn plus fill (run r39). A shortfall is the
 area of the layer that the chip must add elsewhere to meet a global
 minimum.
 
 ========= ====== ======= =============== ====== ===============
 Layer     Limit  125 MHz Shortfall (µm²) Grade  Shortfall (µm²)
 ========= ====== ======= =============== ====== ===============
-Metal1    35-60% 31.81%  254,552         32.06% 234,597
-Metal2    35-60% 39.12%  \-              38.52% \-
-Metal3    35-60% 40.08%  \-              39.32% \-
-Metal4    35-60% 46.21%  \-              46.00% \-
-Metal5    35-60% 53.45%  \-              53.75% \-
-TopMetal1 25-70% 35.15%  \-              35.00% \-
+Metal1    35-60% 31.81%  254,552         32.08% 233,007
+Metal2    35-60% 39.13%  \-              38.52% \-
+Metal3    35-60% 40.11%  \-              39.32% \-
+Metal4    35-60% 46.19%  \-              46.00% \-
+Metal5    35-60% 53.49%  \-              53.75% \-
+TopMetal1 25-70% 35.08%  \-              35.11% \-
 TopMetal2 25-70% 37.55%  \-              37.55% \-
 ========= ====== ======= =============== ====== ===============
 
 Metal2 to Metal5 now meet the global minimum over the block, and only
 Metal1 falls short, by 0.25 and 0.23 mm², which the chip must make up
-outside the block. Activ and GatPoly fill stay yours: on the full copies
-of run r38, with the kit's filler drawing them, Activ reached 35.06% and
-35.38% against 35% and GatPoly 23.04% and 22.75%, and the metal figures
-there equal these within 0.02 points. Every window rule of the deck passes
-on both parts' copies, Activ and Metal1 to Metal5, minimum and maximum
-(runs r37 and r38).
+outside the block. Activ and GatPoly fill stay yours: on these copies,
+with the kit's filler drawing them, Activ reached 35.06% and 35.38%
+against 35% and GatPoly 23.03% and 22.75%. Every window rule of the deck
+passes on both parts' copies, Activ and Metal1 to Metal5, minimum and
+maximum (run r39).
 
 **Timing with fill.** The project carried the filled copy's fill into
 scratch copies of both levels' final databases, tied to ground, since the
@@ -462,10 +462,10 @@ margin (Fill in the Rosario-BIE floorplan). The worst figures with the fill:
 =========================== ================== ==================
 Figure (flat, with fill)    125 MHz            133 MHz
 =========================== ================== ==================
-Setup, slow corner          +0.520 ns          +0.350 ns
-Hold, fast corner, the      +0.075 ns          +0.034 ns
+Setup, slow corner          +0.461 ns          +0.350 ns
+Hold, fast corner, the      +0.049 ns          +0.034 ns
 worse of the two ways
-Largest setup loss, by      0.187 and 0.369 ns 0.194 and 0.119 ns
+Largest setup loss, by      0.187 and 0.335 ns 0.194 and 0.119 ns
 level (partition, top)
 Largest hold loss at an     0.023 ns           0.027 ns
 endpoint under 0.2 ns
@@ -473,7 +473,7 @@ Capacitance added,          9.1% and 4.3%      8.7% and 4.1%
 partition and top
 =========================== ================== ==================
 
-These figures are those of run r37, the working build of 1.4's sources.
+These figures are those of run r39, the record of 1.4's sources.
 
 The SPEF of each corner with the fill is in the hand-off
 (``spef_with_fill/``): one for the top and one for each partition copy. Use
