@@ -323,9 +323,9 @@ D2   serious  The chip's filler can't draw the fill  The block hands off its Met
               2.0 µm spacings, and its dialog draws  project's own script to the kit's fill  fill tables and extra fill rules on
               squares only                           rules, 0.42 µm inside the outline       the filled copy
 D3   serious  Windows judged on a grid anchored to   ``scripts/check_windows.py`` measures   ``make check-windows`` on both parts:
-              the block, while the chip's deck       every 800 µm window over the block      lowest 26.2% (125 MHz) and
+              the block, while the chip's deck       every 800 µm window over the block      lowest 26.5% (125 MHz) and
               anchors them to the chip, so windows   stepped by 100 µm and gives the lowest  25.75% (grade), on Metal3 (run
-              shifted by up to 200 µm were never                                             (run r37); ``make windows-fault``
+              shifted by up to 200 µm were never                                             (run r39); ``make windows-fault``
               measured                                                                       fails with one window emptied (140
                                                                                              windows under 25%, run r36)
 D4   serious  CI under an hour was not credible      One tile drawn, carried into a          The tile: 18.7 s and 0.22 GB to draw,
@@ -336,8 +336,8 @@ D4   serious  CI under an hour was not credible      One tile drawn, carried int
 D5   serious  Grounded fill credits hold by slowing  Hold is also timed with the fill on     ``make fill-timing`` both ways, the
               data paths; keep-aways work against    the clock nets only and the worse       worse counted (clock-only is worse
               density                                counts; the ECO leaves the measured     by up to 0.022 ns, run r36); hold
-                                                     setup and hold losses as margin;        cells 0.73/0.83% and 0.91/1.76%
-                                                     no keep-away markers                    (``make check-routed``, run r37)
+                                                     setup and hold losses as margin;        cells 0.73/1.33% and 0.91/1.76%
+                                                     no keep-away markers                    (``make check-routed``, run r39)
 ==== ======== ====================================== ======================================= ===================================
 
 The review's minor points were taken as well: the large squares are
