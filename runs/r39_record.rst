@@ -134,5 +134,14 @@ Not run
 -------
 
 This is the record, not the release: no ``--release`` run of these
-sources has been made. CI from a clean clone of f47724f ran after it and
-is recorded in the README.
+sources has been made.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of f47724f (this record's commit), with
+``env -i`` and ``HOME`` pointing at no folder, after the record runs had
+ended, passed in 3,398 s: ``ci: 3 lanes and 28 layout steps passed``. The
+lanes took 1,910 s (the partition's design checks), 3,398 s (the top's)
+and 798 s (layout). The aim of about 30 minutes is missed; the top's
+mutant runs, which also run the probe bench, set the time.
